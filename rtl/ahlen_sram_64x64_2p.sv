@@ -1,0 +1,24 @@
+// One read and one write port, 64x64, around the kit's fakeregfile_64x64 macro.
+module ahlen_sram_64x64_2p (
+  input  logic        clk,
+  input  logic        write,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data     // valid the cycle after a read, held until the next one
+);
+
+  fakeregfile_64x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (write),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (read),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule
