@@ -124,8 +124,9 @@ Streams
 -------
 
 Both streams follow AXI4-Stream. A beat transfers on a rising edge at which
-TVALID and TREADY are both high. TKEEP must be contiguous from byte 0, and
-only the beat with TLAST may have TKEEP other than all ones. A packet may have
+TVALID and TREADY are both high. TKEEP must be contiguous from byte 0, every
+beat has at least byte 0 enabled, and only the beat with TLAST may have TKEEP
+other than all ones. A packet may have
 any number of beats. The slice never drops a beat that it has accepted, except
 through reset.
 
@@ -158,7 +159,9 @@ Ingress TUSER
 
 TUSER is read on the first beat of each packet only. The first beat of a
 packet is the beat after a TLAST, or the first beat with ``first`` set after
-reset. In ordinary traffic ``first`` on a beat inside a packet is ignored.
+reset. ``first`` is needed only after reset: in ordinary traffic the beat
+after a TLAST starts a packet whether ``first`` is set or not, and ``first``
+on a beat inside a packet is ignored.
 
 Egress TUSER
 ~~~~~~~~~~~~
@@ -424,9 +427,9 @@ gives the packet's VRF. With none, the packet is a miss.
 Each prefix bank *b* = 2c + way is read at the bucket address of class *c*.
 Its word hits when it is valid, its family equals the packet's, its VRF
 equals the packet's VRF, and the destination and the stored prefix agree in
-their upper *n* bits, *n* being the stored prefix length (a length above 32
-for IPv4 or 64 for IPv6 acts as 32 or 64). Of the hits, the one with the
-greatest stored length wins. Between hits of equal length the lower bank
+their upper *n* bits, *n* being the stored prefix length limited to 32 for
+IPv4 and 64 for IPv6. Of the hits, the one with the greatest length *n*
+(after that limit) wins. Between hits of equal length the lower bank
 number wins. With no hit, the packet is a miss.
 
 The hardware does not check that a stored prefix suits its class. Software
@@ -463,7 +466,8 @@ A hit reads SID list *i*, *i* being the winning word's SID list index. With
 
 The IPv6 next header is 43 when an SRH follows, and otherwise the inner
 protocol: 4 for IPv4 and 41 for IPv6. The SRH next header is the inner
-protocol. The payload length is L plus the SRH length (0, 40 or 56). The
+protocol. The payload length is L plus the SRH length (0, 40 or 56), modulo
+65536. The
 segment list holds the SIDs in reverse order of visit: segment list entry 0
 is SID n-1 and entry n-1 is SID 0.
 
@@ -513,7 +517,7 @@ Packet format
    * - 16
      - word index: table address 0 to 255, class number for 0x30, 0 for 0x31
    * - 17
-     - reserved
+     - reserved, ignored
    * - 18 to 33
      - data word, byte 18 holding bits 127:120
    * - 34 and later
