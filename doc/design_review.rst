@@ -1,0 +1,182 @@
+Ahlen-GW design review
+======================
+
+The findings below came from reviews of the plan before design work. Each one
+was shown with a concrete case worked through the plan, and each fix is now
+part of the design plan and the interface specification. DR-1 to DR-14 are
+the first findings, and R2-1 to R2-4 came from a second reading of the plan
+after those fixes. R2-2 replaces the asynchronous reset assertion that DR-7
+first chose.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A 24-beat packet's TLAST arrives at edge 23, after its descriptor was
+       written at edge 7, so the packet leaves without TLAST or waits until
+       edge 30. A 141-beat packet fills the 64-beat FIFO before its TLAST and
+       the block deadlocks.
+     - high
+     - A 64-entry flop FIFO beside the FIFO macros holds each beat's last bit
+       and byte count. Header lengths come from the inner IP header. Packets
+       longer than the FIFO pass in cut-through.
+     - long (24 and 150 beats, latency, TLAST and TKEEP)
+   * - DR-2
+     - Back-to-back one-beat packets arrive one a cycle and break the rule of
+       one start every two cycles. Throttling after every start would hold
+       the 128-byte workload to 333 Mpps.
+     - high
+     - Only packets of two beats or more take a lookup slot. One-beat packets
+       bypass the lookup, and ``s_axis_tready`` depends on credits only.
+     - onebeat (one-beat and mixed streams at full rate), workload
+       (``bench_mpps``)
+   * - DR-3
+     - Hashed on a class's shortest length, a /16 and three /24s of one VRF
+       share a two-way bucket, and one /24 falls to the /16's SID list. The
+       class that holds /0 has one bucket for all VRFs.
+     - high
+     - Hash lengths per class and family are configuration registers, and the
+       family bit is hashed. The interface specification states the bucket
+       limit, and software places and expands prefixes.
+     - tenants (overlapping routes across VRFs, a full bucket), classes (hash
+       lengths)
+   * - DR-4
+     - Of two configuration packets back to back, the second overwrites a
+       shared word register before the first leaves. The first then returns
+       the second's word, or a SID write lands with the wrong data.
+     - medium
+     - A queue of configuration words runs in step with the descriptor queue,
+       with its own credit. A read returns the value after every earlier write
+       and before every later one.
+     - config (back-to-back table dump, back-to-back SID writes)
+   * - DR-5
+     - With both ``pt`` stages enabled by ``pt_in_valid``, a lone beat waits
+       in stage 1 for the next valid, or ``pt_out_valid`` sticks at 1 and
+       repeats the beat.
+     - medium
+     - Stage 2 loads on the stage-1 valid, and the valid flops are not gated.
+     - random1, random2 (single, sparse and back-to-back ``pt`` beats), reset
+       (bus running through reset)
+   * - DR-6
+     - The kit's 256x128 model ORs a write into the old word and drives
+       unknown data when idle. After a four-state start the clearing walk
+       leaves every word unknown, and no entry can be deleted.
+     - high
+     - Our own models of both macros, with overwrite semantics, serve RTL and
+       netlist simulation. Read data are captured only in the slot cycle.
+     - four-state run (lookup in the first slot after the walk), config
+       (overwrite that clears bits, then read-back)
+   * - DR-7
+     - ``rst_n`` falls 300 ps before an edge while the synchronously reset
+       ``s_axis_tready`` flop still holds 1, so a beat is taken as the logic
+       resets. After a reset in mid-packet the tail looks like a new packet,
+       and a tenant payload with 0x88B5 at byte 12 becomes a table write.
+     - high
+     - No beat is accepted or offered in reset (final scheme in R2-2). After
+       reset the ingress drops beats until one carries the first-beat marker.
+       A configuration packet needs the control marker in TUSER.
+     - reset (each cycle phase with the upstream continuing, an access in the
+       first cycle after reset), malformed (tenant packet with EtherType
+       0x88B5 forwarded unchanged)
+   * - DR-8
+     - A synchronously reset flop behind a closed clock gate never sees the
+       reset. With ``pt_in_valid`` low through reset the ``pt`` valid flops
+       stay unknown.
+     - high
+     - Gate enables are ORed with the reset where a group holds reset flops.
+       The ``pt`` flops are not reset and their valid flops are not gated.
+     - four-state run (``pt_in_valid`` idle through reset, every control
+       output known after it)
+   * - DR-9
+     - An egress port register that loads on a registered ``m_axis_tready``
+       loses a beat when ready falls and sends one twice when it returns.
+       ``m_axis_tready`` and ``pt_in_valid`` drive about 600 and 512 flops,
+       which leaves 320 to 370 ps after their budgets.
+     - medium
+     - The port register's hold select is the ready pin, and a skid buffer
+       lets the pipeline use a registered ready. These paths are budgeted as
+       port paths with gates at the port columns, and closed at the ECO's
+       budgets with 100 ps of slack.
+     - random1, random2 (ready toggling every cycle, held low for 1,000
+       cycles), placed timing reports of these paths at the ECO's budgets
+   * - DR-10
+     - At NUM_CLASSES 5 the 16 macros need a row of about 355 um in a core of
+       about 350 um, with no room for the north-east pins.
+     - medium
+     - The 5-class floorplan is drawn and placed before that size is chosen.
+     - floorplan check of the row width at the chosen NUM_CLASSES
+   * - DR-11
+     - A bucket channel carries about 373 signals and a SID channel about 400,
+       against about 700 tracks in 11 um, and pin access takes M3 near the
+       read data.
+     - medium
+     - Write word, read-back and destination run on M6 over the macros and
+       drop locally. SID read words leave over the macros on M5 and M7.
+       Channel logic spreads over the channel's height.
+     - floorplan check, global-route congestion map of the channels at each
+       trial
+   * - DR-12
+     - At FF a scan flop's clock to output of 30 to 39 ps, against 50 ps of
+       macro hold plus 8 ps of uncertainty, misses on the macro inputs by up
+       to 28 ps.
+     - high
+     - The macros' clock pins hang on the register tree and are clocked 30 to
+       40 ps early. Hold repair may use delay cells, and the channels keep
+       room for its buffers.
+     - hold report after clock tree synthesis, at FF by macro pin group
+   * - DR-13
+     - Parse, hash and the wire to the far channel in one stage take 760 to
+       940 ps of the 1,000 ps period at SS.
+     - medium
+     - Parse is registered at edge 2 and the bank addresses at edge 3, for a
+       latency of 14 cycles against 15.
+     - placed timing reports at SS of the parse and hash paths, workload
+       (``bench_latency_cycles``)
+   * - DR-14
+     - A 128-byte packet with two or three SIDs grows to three output beats,
+       so 500 Mpps holds only where the output is no longer than the input.
+     - low
+     - The interface specification states the condition. The workload uses
+       packets that do not grow.
+     - workload, growth (three-SID lists, egress beats per cycle)
+   * - R2-1
+     - An encapsulated packet needs an IPv6 source address, and the plan gave
+       it no source.
+     - high
+     - A 128-bit source address register (target 0x31), written and read by
+       configuration packets at the SID-table point, with reset value 0.
+     - config
+   * - R2-2
+     - ``rst_n`` asserted asynchronously reaches ``s_axis_tready``,
+       ``m_axis_tvalid`` and clock gate enables. A fall just before an edge
+       breaks a running neighbour's setup on the handshake and can corrupt
+       its state, and it can clip a gated clock.
+     - high
+     - ``rst_n`` is synchronized on both edges, and nothing uses it
+       asynchronously. The handshake outputs are plain flop outputs, and the
+       minimum reset pulse is 3 cycles.
+     - reset, sign-off's crossings check
+   * - R2-3
+     - After a reset in mid-packet the packet on egress ends without TLAST,
+       and the receiver joins it to the next packet.
+     - medium
+     - Egress TUSER bit 6 marks the first beat of every packet. The bench's
+       receiver keeps running through reset and starts a new packet on it.
+     - reset
+   * - R2-4
+     - The bucket hash ignores the VNI, so every tenant's route covering one
+       address falls in the same bucket of each class. Four classes of two
+       ways hold at most eight such tenants.
+     - medium
+     - The VNI is part of every bucket hash.
+     - tenants (nine VRFs with routes covering one address)
+
+Each row names the bench run or flow report that covers it, whether or not
+that run exists yet. Bench runs carry the names used by the testbench, and
+their results are kept with the run records.

@@ -1,0 +1,419 @@
+Ahlen-GW design plan
+====================
+
+``ahlen_gw`` is one slice of a border switch's VXLAN-to-SRv6 gateway, built in
+ASAP7 for 1.0 GHz at SS, 0.63 V and 100 C. It takes VXLAN packets from one
+400GbE port's ingress pipeline, looks the inner destination up in the slice's
+own VRF-scoped prefix tables and sends the packet on as IPv6 with a segment
+routing header. A 513-bit pass-through bus from the ingress pipeline to the
+traffic manager crosses the block from north to south. What is seen at the
+ports and registers is given in the interface specification.
+
+We implement the block flat. Every long path in it (table read data into the
+resolver, the rotator, the pass-through bus) would cross any partition
+boundary that we could draw, and about 48,000 cells with 22 macros is well
+within the tools' reach. The cell count and the cell area (about 7,000 um2
+after scan replacement) are the plan's estimates. The trial netlist's figures
+replace them at RTL freeze, and every size derived from them is recomputed
+then.
+
+Units and pipeline
+------------------
+
+Each unit is one module in its own file under ``rtl/``. From west to east:
+
+- ``ahlen_ingress`` holds the port registers, the beat and packet credits and
+  ``s_axis_tready``. It writes every beat into the delay FIFO and passes the
+  first two beats of each packet to the parser. After reset it drops beats
+  until one carries the first-beat marker.
+- ``ahlen_parser`` recognizes the headers and extracts the VNI, the inner
+  destination, the header length to remove (64, 68 or 72 bytes), the inner
+  length and the packet class. Lengths come from the headers and never from
+  TLAST, so the first beat can leave before the last one arrives.
+- ``ahlen_hash`` forms the VNI address and one bucket address per class. Every
+  bucket hash takes in the VNI and the family as well as the masked
+  destination, so the routes of different tenants for one address fall in
+  different buckets. The hash length of each class and family is a
+  configuration register.
+- ``ahlen_vni_match`` (VNI channel) matches the six candidate entries of the
+  two VNI banks and broadcasts their VRFs and match bits.
+- ``ahlen_bank_match`` (one in each bucket bank's channel) captures the word at
+  the macro pins, compares prefix and VRF there and sends on about 20 bits.
+- ``ahlen_resolver`` keeps the hits whose VRF belongs to the matching VNI entry
+  and picks the longest. A tie goes to the lower bank.
+- ``ahlen_result_queue`` keeps one descriptor per packet in order, and a second
+  queue with its own credit for the word of each configuration packet.
+- ``ahlen_delay_fifo`` holds the data in eight 64x64 two-port macros and each
+  beat's last bit and byte count in a 64-entry flop FIFO. A packet longer than
+  the FIFO passes through it in cut-through.
+- ``ahlen_encap`` reads the SID list and the source address register when the
+  packet reaches the head of the queue, and builds 54 to 110 bytes of
+  Ethernet, IPv6 and SRH.
+- ``ahlen_rotator`` removes the old headers, inserts the new ones and realigns
+  the body in two stages (coarse and fine) over a two-beat window.
+- ``ahlen_egress`` holds the port registers, whose hold select is the
+  ``m_axis_tready`` pin, and a two-entry skid buffer. It sets TUSER bit 6 on
+  the first beat of every packet.
+- ``ahlen_config`` carries out configuration packets, one 128-bit word each.
+  The 128-bit source address register (target 0x31, reset value 0) belongs to
+  it and is read and written at the SID-table point. After reset it clears
+  every table word in a 256-cycle walk.
+- ``ahlen_passthru`` holds the two ``pt`` stages. Stage 2 loads on the stage-1
+  valid. No ``pt`` flop is reset and the valid flops are not gated, because
+  the bus has no ready and runs through a reset of the slice.
+
+Every macro, clock gate and synchronizer stands behind a wrapper
+(``ahlen_sram_256x128``, ``ahlen_sram_64x64_2p``, ``ahlen_clock_gate``,
+``ahlen_reset_sync``).
+
+Only packets of two beats or more take a lookup slot, so two slot-taking starts
+are at least two cycles apart and ``s_axis_tready`` depends on credits alone.
+A configuration packet uses its own slot at the point where lookups read the
+same table, which puts every table access in stream order. The lookup
+pipeline never stalls. Backpressure acts at the ingress through the credits
+and at the egress through the queue and the delay FIFO.
+
+The lookup timing, counted from the edge that accepts beat 0 with no packet
+ahead and ``m_axis_tready`` high:
+
+====  ====================================================================
+edge  step
+====  ====================================================================
+0, 1  beats 0 and 1 in the ingress port registers
+2     parse result registered
+3     hashes done, bank addresses in the channel address flops
+4     the ten lookup banks sample the address
+5     read words captured at the macro pins
+6     prefix compares in each bucket channel, VNI compares in its channel
+7     VRF compares against the six candidates, bucket hits
+8     longest match picked, descriptor written
+9     SID banks sample the list index, source address read
+10    SID words captured
+11    header built
+12    coarse rotation
+13    fine rotation, egress port register loaded
+14    first beat transferred on egress
+====  ====================================================================
+
+The first output beat transfers on edge 14, so the latency is 14 cycles
+against the specification's 15. Parse and hash have stages of their own
+because the hash outputs travel up to 215 um to the far channel. We keep the
+spare cycle for a timing fix found at placement.
+
+Memories
+--------
+
+==============  =====  ======================  ============  ======================
+role            count  macro                   size (um)     word
+==============  =====  ======================  ============  ======================
+VNI map         2      ``fakeram_256x128``     16.72 x 84.0  three VNI entries
+prefix buckets  8      ``fakeram_256x128``     16.72 x 84.0  one prefix
+SID lists       4      ``fakeram_256x128``     16.72 x 84.0  one SID, or MACs
+delay FIFO      8      ``fakeregfile_64x64``   8.36 x 28.0   64 bits of a beat
+==============  =====  ======================  ============  ======================
+
+The prefix buckets are 2 x NUM_CLASSES banks, and the FIFO macros have one
+read and one write port. The word layouts are in the interface specification,
+section Tables. All signal pins of both macros lie on one vertical edge on
+M4, and both block M1 to M4. Their only Liberty views are typical (218 ps
+clock to output, 50 ps setup and hold), which sign-off derates by 10%. Every
+timing figure below that rests on these views is an estimate. The kit's
+behavioural models are unfit (the 256x128 model ORs a write into the old word
+and the 64x64 model has the wrong ports), so RTL and netlist simulation use
+our own models with overwrite semantics.
+
+Clocking, reset and test
+------------------------
+
+There is one clock, ``clk``, with a period of 1.0 ns in mode ``func`` and 10
+ns in mode ``shift`` (scan shift). Case analysis holds ``scan_en`` and
+``test_mode`` at 0 in ``func`` and at 1 in ``shift``. Both modes have 30 ps of
+setup and 8 ps of hold uncertainty and are timed with 5% OCV at the slow and
+fast corners. Registers that load on a valid are gated through
+``ahlen_clock_gate``, whose test enable is ``scan_en``. Where a gated group
+holds a reset flop, the enable is ORed with the synchronized reset so that the
+reset reaches the flop.
+
+``rst_n`` acts on nothing directly. ``ahlen_reset_sync`` samples it in two
+plain flops and gives a reset that is synchronous on both edges, so the block
+enters reset 2 or 3 edges after ``rst_n`` falls and leaves it 2 or 3 edges
+after it rises. The minimum pulse is 3 cycles (the interface specification,
+section Reset). We synchronize the assertion too because an asynchronous fall
+of ``s_axis_tready`` or ``m_axis_tvalid`` close to an edge breaks the
+neighbour's setup, and the neighbour's flops can then disagree on whether a
+beat was transferred while it keeps running. The same fall on a clock gate
+enable could clip a clock pulse. Both handshake outputs are therefore plain
+flop outputs, 0 in reset and through the table walk. All other flops use the
+reset synchronously, which also suits ASAP7's scan flops, none of which has an
+asynchronous reset. Data registers are not reset. ``test_mode`` bypasses the
+synchronizer so that scan controls the reset.
+
+A reset in mid-traffic drops every packet inside the block. A packet that was
+leaving on egress ends without TLAST, and the receiver finds the next packet
+by TUSER bit 6 (the interface specification, sections Egress TUSER and
+Reset).
+
+Full scan uses SDFH flops, which have QN only, so the chains invert. There are
+16 chains balanced within one flop, swapped in after the floorplan and
+stitched by location after global placement. At about 11,000 flops (our
+estimate) a chain holds about 690. ``scan_en`` gets its own buffer tree.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle with its long side west to east, at 52% starting
+utilization (cell area after scan replacement plus macro area, over the core
+area). With the plan's cell area:
+
+.. code-block:: text
+
+   macros  14 x 16.72 x 84.0 + 8 x 8.36 x 28.0 = 19,662.7 + 1,872.6 = 21,535.4 um2
+   core    (7,000 + 21,535.4) / 0.52          = 54,875.7 um2
+   height  sqrt(54,875.7 / 2)                 = 165.6 um
+   width   2 x 165.6                          = 331.3 um
+
+The core is therefore 331.3 x 165.6 um, rounded to the site grid by the
+floorplan script. The outline is set from the trial netlist and frozen at RTL
+freeze. A cell area of 10,000 um2 would give 348.3 x 174.1 um.
+
+.. code-block:: text
+
+    north   pt_in (middle half)                              clk rst scan
+   +---------------------------------------------------------------------+
+   | [P P][P P][V V][P P][P P]            lookup pairs | [S S][S S]  |   |
+   |  face-to-face pairs, 11 um channels, 84 um tall   |  SID pairs  |   |
+   +---------------------------------------------------------------------+
+   | ingress | parser, hash | resolver | pt stage 1 | encap | rotator | egress
+   |         |  delay FIFO macros in one row   |  pt stage 2 (south middle)
+   +---------------------------------------------------------------------+
+    south   pt_out (base: west half)         (ECO: east half, kept free)
+
+The fourteen 256x128 macros stand in one row along the north edge, starting at
+the west edge of the core. They form face-to-face pairs (R180 and MX), so each
+channel serves two macros, and the flip brings their address and clock pins to
+the channel's south end next to the datapath band. The VNI pair sits in the
+middle of the five lookup pairs so that its broadcast reaches both ends, and
+the two SID pairs stand east of them above the encapsulator. A pair with its
+channel is 2 x 16.72 + 11 = 44.44 um wide.
+
+===========  ==============  ====================  =================  =========
+NUM_CLASSES  256x128 macros  row width             core width at 52%  left over
+===========  ==============  ====================  =================  =========
+4            14              7 x 44.44 = 311.1 um  331.3 um           20.2 um
+5            16              8 x 44.44 = 355.5 um  about 350 um       -5.5 um
+===========  ==============  ====================  =================  =========
+
+At 4 classes the 20.2 um left at the east end hold the north-east pins. At 5
+classes the row is 5.5 um wider than the core (with about 7,500 um2 of cells),
+and 10 um channels still leave no room for those pins. So a 5-class floorplan
+must be drawn and placed before that size is chosen, and the floorplan check
+tests the row width at the chosen NUM_CLASSES.
+
+The eight FIFO macros stand side by side (66.9 x 28.0 um) inside the band
+between the parser and the rotator. A strip along the south edge holds no
+macro and is kept at low placement density, so that the ``pt_out`` wires from
+stage 2 in the middle can reach either half of the edge. All 513 wires cross
+a vertical cut next to stage 2. At half of the M4 and M6 tracks
+(1 / 0.048 + 1 / 0.064 = 36.5 tracks per um) they need 513 / (0.5 x 36.5) =
+28 um, so the strip is 28 um tall. Base and ECO wires are then about equally
+long, at most 166 um.
+
+Channels
+~~~~~~~~
+
+Each channel is 11 um wide between the pin edges of its two macros and 84 um
+tall. It holds the capture flops, the compare logic and the hold buffers of
+its pair. The vertical tracks across 11 um are 306 on M3, 229 on M5 and 172 on
+M7, about 700 in all. Pin access takes M3 near the read data, which leaves
+about 400 on M5 and M7. The broadcast buses therefore run on M6 over the
+macros, where 84 um give 1,312 tracks, and drop into each channel locally.
+
+=========================================  ===============  ====================
+signals                                    bucket channel   SID channel
+=========================================  ===============  ====================
+write word (M6 over the macros)            128              128
+read-back word (M6)                        128
+destination and family (M6)                65
+address and control                        12               12
+results to the band                        40               256 (two read words)
+total                                      373              396
+vertical in the channel after the M6 move  52 of 400 (13%)  268 of 400 (67%)
+=========================================  ===============  ====================
+
+The SID read words would still fill two thirds of the channel. We capture them
+in the channel and send them south on M5 and M7 over the pair, whose 44.4 um
+give 1,620 tracks (17% used). The broadcast buses and the 78 bits of VNI
+candidates take 399 of the 1,312 M6 tracks over the row (30%). Capture and
+compare logic spreads over the channel's height, and global-route congestion
+in the channels is checked at every trial.
+
+The ``pt_in`` bus enters over the macro row on M5 and M7, which the macros do
+not block, is registered below the row and crosses the datapath band at right
+angles.
+
+Pins
+~~~~
+
+West and east pins use the horizontal layers M4 and M6, and north and south
+pins the vertical layers M5 and M7, alternating pin by pin. Track pitches
+from the kit's technology LEF are 0.048 um on M4 and M5 and 0.064 um on M6 and
+M7. The stream pins stay within the 79.6 um of the band below the macro row
+(165.6 - 84.0 - 2.0 um halo).
+
+==========================  ====  =========================  ======  ========  =====================
+group                       pins  edge and span              layers  pitch     tracks per pin
+==========================  ====  =========================  ======  ========  =====================
+``s_axis_*``                595   west, 79.6 um              M4, M6  0.134 um  5.6 (M4), 4.2 (M6)
+``m_axis_*``                595   east, 79.6 um              M4, M6  0.134 um  5.6 (M4), 4.2 (M6)
+``pt_in_*``                 513   north, middle half         M5, M7  0.323 um  13.5 (M5), 10.1 (M7)
+``pt_out_*``                513   south, west half           M5, M7  0.323 um  13.5 (M5), 10.1 (M7)
+``clk``, ``rst_n``, test    36    north, east of the row     M5      0.51 um   10.5 (M5)
+==========================  ====  =========================  ======  ========  =====================
+
+Half of the north or south edge is 165.6 um, and the north-east group has
+18.2 um east of the row and its halo. Where two layers alternate, each carries
+every second pin. Every pin then has four or more tracks of its layer, which
+leaves room for the port buffers' access. The east half of the south edge
+stays free for the ECO's ``pt_out`` pins.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers, with 0
+ps minimum delays. The base closes every stream port at the ECO's budgets as
+well and keeps 100 ps of slack on the three handshake paths with real fanout,
+because the ECO may not touch flops or clock gates.
+
+====================  =============  =========  =============================================
+ports                 base budget    closed at  path inside the block
+====================  =============  =========  =============================================
+``s_axis_*`` inputs   400 ps input   500 ps     pin, buffer, flop (tvalid and tlast also feed the credits)
+``s_axis_tready``     400 ps output  400 ps     flop, buffer, pin
+``m_axis_*`` outputs  450 ps output  550 ps     flop, buffer, pin
+``m_axis_tready``     450 ps input   450 ps     hold select of about 600 egress flops
+``pt_in_*``           500 ps input   500 ps     pin, buffer, 86 um of wire, stage 1
+``pt_out_*``          500 ps output  500 ps     stage 2, up to 166 um of wire, pin
+====================  =============  =========  =============================================
+
+The fanout paths get 1,000 - 450 - 30 - 20 (setup) - 100 = 400 ps from
+``m_axis_tready`` to its hold selects, and 1,000 - 500 - 30 - 20 - 100 = 350
+ps from ``s_axis_tvalid``, ``s_axis_tlast`` and ``pt_in_valid`` to the credits
+and the port-column clock gates.
+
+The SDC drives every input, ``clk`` included, with ``BUFx2_ASAP7_75t_R`` and
+loads every output with 3 fF. Both stand for a neighbour block's own port
+buffer and the wire to it. The kit's SS Liberty gives the BUFx2 input pin 0.51
+fF, and the platform's wire model gives M4 0.19 fF per um, so 13 um of wire
+makes up the rest (0.51 + 13 x 0.19 = 3.0 fF). Into 3 fF at SS the BUFx2 has
+30 to 34 ps of delay and 22 to 27 ps of transition, far inside its 92 fF
+limit. RVT is the slowest of the kit's three flavours, which makes the
+assumption safe for setup.
+
+Hold into the macros (estimate)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro input pin is 5 fF, and a channel flop drives one or two of them over
+a short wire. At the fast corner an SDFHx1 (LVT) then gives 40 to 57 ps from
+clock to QN. Against 50 ps of macro hold plus 8 ps of uncertainty every macro
+input would miss by up to 18 ps. The macros' clock pins therefore hang on the
+register tree and are clocked 30 to 40 ps early. On the typical view this
+gives:
+
+=====================================  ===========  ===========  =============
+path                                   need         have         margin
+=====================================  ===========  ===========  =============
+flop to macro input, hold at FF        18 to 28 ps  40 to 57 ps  +12 to +39 ps
+macro read data to flop, hold at FF    about 20 ps  156 ps       about 136 ps
+channel flop to macro address, setup   125 ps       883 ps       758 ps
+=====================================  ===========  ===========  =============
+
+A macro input needs 50 + 8 - (30 to 40) ps. Read data arrive 218 x 0.9 - 40 =
+156 ps after the capture edge at the earliest. The address needs 55 ps of
+derated setup, 30 ps of uncertainty and the 40 ps of early clock, against
+1,000 - 117 ps (clock to QN into 11 fF at SS). Wires and hold buffers leave
+over 600 ps of that.
+
+Derates take up to about 17 ps of the hold margin (10% on the macro hold, and
+5% OCV on the data and on about 100 ps of split clock branches), so the
+inputs with the shortest wires still need a buffer or two. Repair may use the
+kit's delay cells, and each channel keeps room for about five buffers on
+each macro input. The hold report after clock tree synthesis, at the fast
+corner by macro pin group, replaces these figures.
+
+Power grid and IR drop
+----------------------
+
+Standard cells take power from M1 and M2 followpins. Above them the grid has
+horizontal straps on M8 and vertical straps on M9, each 1.6 um wide with VDD
+and VSS straps 5 um apart (10 um pitch per net). Stacked vias join M9 to M2
+wherever a strap crosses a rail of its net, and the macros' M4 supply stripes
+to M9 over each macro. M3 to M7 carry no straps, only the stacks, which take
+about two tracks of each vertical layer per strap.
+
+The block is fed straight from the chip's bumps, so the whole 3% static drop
+per rail is its own. That is 21 mV at 0.70 V and 18.9 mV at 0.63 V.
+
+======================  ===================================================  ======
+load                    basis                                                power
+======================  ===================================================  ======
+14 macros 256x128       3 mW each (the specification's figure)               42 mW
+8 macros 64x64          1.5 mW each (the specification's figure)             12 mW
+clock network           11,000 sinks of 1.6 fF, 75% clocked, internal power  9 mW
+logic and flop outputs  48,000 nets of 2.5 fF at 0.2 toggles a cycle, x 2    12 mW
+pass-through bus        513 bits over 166 um, half of them toggling          2 mW
+leakage                 typical corner                                       0.2 mW
+total                   0.70 V, 1.0 GHz, rounded up                          80 mW
+======================  ===================================================  ======
+
+A clock sink is the 0.49 fF clock pin of an SDFH plus its share of tree wire
+and buffer input, and the factor of 2 on logic stands for the cells' internal
+power. The standard-cell part (about 23 mW) is our estimate, replaced by
+sign-off's power run on the routed netlist. At 80 mW each rail carries 114
+mA, an average of 1.46 W/mm2.
+
+The bumps stand in a staggered array. Each rail has bumps on a 50 um square
+grid, and the VSS grid is offset from the VDD grid by 25 um in x and y, so
+the nearest bumps are 35.4 um apart. Each bump has a 16 x 16 um pad. The M9
+straps are placed so that every pad centre lies on a strap of its own net.
+The feed points given to sign-off are, for each pad, eight points on M9 along
+that strap, 2 um apart and spanning 14 um under the pad. With the present
+core:
+
+===  ======================================================  =====  ===========
+net  bump centres (um, core origin)                          bumps  feed points
+===  ======================================================  =====  ===========
+VDD  x = 15.6 + 50i (i = 0 to 6), y = 8 + 50j (j = 0 to 3)   28     224
+VSS  x = 40.6 + 50i (i = 0 to 5), y = 33 + 50j (j = 0 to 2)  18     144
+===  ======================================================  =====  ===========
+
+The floorplan script recomputes these from the frozen outline, and the chip
+must place the block on the same array.
+
+We estimated the drop on a sheet model of the M8 and M9 mesh, at the 0.4 ohm
+per square that sign-off uses on both layers (0.4 / 0.16 = 2.5 ohm per square
+for one net at 16% coverage). The macro row draws 1.62 W/mm2 and the band 1.29
+W/mm2. Below the mesh a stack feeds 10 um of rail (11 uA through 81 ohm), and
+the rail between stacks drops by j r L x L / 8 (j = 1.1 uA per um, r = 28
+ohm per um for M1 and M2 in parallel, L = 10 um).
+
+=========================  =============  ============================================
+term                       VDD            VSS
+=========================  =============  ============================================
+mesh, worst point          3.3 mV         8.0 mV (north-west corner, under the macros)
+stack from M9 to M2        0.9 mV         0.9 mV
+followpins between stacks  0.4 mV         0.4 mV
+total                      4.6 mV (0.7%)  9.3 mV (1.3%)
+=========================  =============  ============================================
+
+VSS has fewer bumps inside the outline and stands 33 um in from the north and
+south edges and 41 um from the west and east, which makes it the worse rail. Both stay well within 3%. Cell
+power could double before VSS reached 2%.
+
+Vt policy
+---------
+
+- Flops and clock buffers are LVT.
+- SLVT is used only where a path misses in LVT, on at most 25% of the cells.
+- RVT recovers leakage on paths with slack after closure, and serves hold
+  repair, whose delay cells come from the kit.
+- Our own check counts the SLVT share on the routed design.
