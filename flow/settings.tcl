@@ -1,0 +1,75 @@
+# PATHS
+set flow_dir [file dirname [file normalize [info script]]]
+set repo_dir [file dirname $flow_dir]
+set top ahlen_gw
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set layout_dir [setting_from_env LAYOUT_DIR $repo_dir/build/layout]
+set netlist [setting_from_env NETLIST $repo_dir/build/synth/ahlen_gw.v]
+set sdc_file [setting_from_env SDC_FILE $repo_dir/constraints/ahlen_gw_func.sdc]
+set thread_count [setting_from_env THREADS 8]
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavors {L R SL}
+set table_macro fakeram_256x128
+set fifo_macro fakeregfile_64x64
+set liberty_corner SS
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR*}
+
+# FLOORPLAN
+set vni_banks *vni_bank*
+set prefix_banks *prefix_bank*
+set sid_banks *sid_bank*
+set fifo_banks *fifo_bank*
+set core_utilization 52
+set core_aspect 0.5                ;# height over width, long side west to east
+set core_margin 1.08
+set place_site asap7sc7p5t
+set table_channel 11.5             ;# between the two macros of a face-to-face pair
+set table_pair_gap 0.2             ;# back to back, and clear of the M4 spacing of the obstructions
+set table_orient_west R180         ;# pins face east
+set table_orient_east MX           ;# pins face west
+set fifo_channel 10.0
+set fifo_pair_gap 0.2
+set fifo_orient_west MY
+set fifo_orient_east R0
+set fifo_center_x 0.5              ;# fraction of the core width
+set fifo_center_y 0.5              ;# fraction of the band below the table row
+set macro_halo 1.0
+set pin_corner_space 2.0
+set pin_row_margin 3.0             ;# between the table row and the clock and test pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set strap_layer_hor M8
+set strap_width_hor 0.12           ;# fits between two rails, so the rail stacks to M9 pass beside it
+set strap_pitch_hor 0.54
+set strap_layer_ver M9
+set strap_width_ver 1.2
+set strap_pitch_ver 6.48           ;# both nets cross every 64x64 macro and every channel
+set strap_offset_ver 1.08
+set strap_cut_pitch 0.114          ;# keeps V6 and V8 cuts apart in the stacks
+set stack_columns 2                ;# narrow stacks leave M3 to M7 free under the M9 straps
+
+# PLACEMENT
+set scan_chain_count 16
+set scan_exclude {*reset_sync*}
+set place_density 0.45
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+set power_layers {M8 M9}
+set route_adjustment 0.25         ;# share of each layer's tracks held back for detailed routing
