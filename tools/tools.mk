@@ -1,0 +1,39 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+ASAP7_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# SYNTHESIS
+# $(SYNTH_RUN) TOP OUT_DIR SDC THREADS RTL_FILES..
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn $(SYNTH_SCRIPT)
+
+# PLACE AND ROUTE
+# $(PNR_RUN) SCRIPT runs an OpenROAD Tcl script and exits.
+PNR_RUN = laypnr -threads $(THREADS) -exit
+
+# EQUIVALENCE
+# $(call prove_equal,JOB_DIR,NETLIST) proves NETLIST equal to the RTL in
+# JOB_DIR, which must be a real path. The scan enable is held low and the scan
+# outputs are taken off both sides, since the RTL ties them low.
+EQ_WALL_S ?= 3600
+EQ_TOOLS := tools/eq_job.py
+define prove_equal
+	@rm -rf $(1)/passed $(1)/in
+	@mkdir -p $(1)/in
+	@echo "equivalence: $(2) against the RTL in $(1)"
+	@gatesyn ref --top $(TOP) --threads $(THREADS) \
+	  $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/liberty.txt)) \
+	  --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
+	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+	@$(PYTHON) $(EQ_TOOLS) --dir $(1) --top $(TOP) --netlist $(2) --stages $(SYNTH_DIR)/stages \
+	  --liberty-list $(SYNTH_DIR)/liberty.txt --remove-port scan_out --constant scan_en=0 \
+	  --clock clk --wall $(EQ_WALL_S) --threads $(THREADS)
+	@cd $(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h "Verdict" run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, see $(1)/run.log"; exit 1; fi
+	@touch $(1)/passed
+endef
+
+# Aliases under the tools' own names.
+.PHONY: eqcheck
+eqcheck: equiv
