@@ -1,0 +1,42 @@
+include tools/checks.mk
+
+CHECKS_DIR := build/checks
+KIT_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(CHECKS_DIR)/cells.v
+MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv
+LAYOUT_NETLIST := $(CHECKS_DIR)/layout.v
+CHECK_DEF := $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/7_repair.def)
+PLANNED_CELLS := 48000
+
+.PHONY: scan-shift xcheck check-cells
+
+# CELL MODELS
+$(CELL_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --kit $(KIT_CELL_MODELS) --out $@
+
+# LAYOUT NETLIST
+# From the routed DEF once there is one, else from the placed and repaired DEF.
+$(LAYOUT_NETLIST).sha256: $(CHECK_DEF) FORCE
+	$(call input_stamp,$(CHECK_DEF) scripts/layout_netlist.tcl flow/settings.tcl flow/common.tcl,$(PNR_RUN))
+
+$(LAYOUT_NETLIST): $(LAYOUT_NETLIST).sha256
+	LAYOUT_DEF=$(CHECK_DEF) NETLIST_OUT=$@ $(PNR_RUN) scripts/layout_netlist.tcl > $(CHECKS_DIR)/layout_netlist.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/layout_netlist.log; exit 1; }
+
+# SCAN SHIFT
+scan-shift: $(LAYOUT_NETLIST) $(CELL_MODELS) $(LAYOUT_DIR)/scan_chains.txt
+	$(PYTHON) scripts/scan_shift.py --netlist $(LAYOUT_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt \
+	  --cells $(CELL_MODELS) --models $(MACRO_MODELS) --bench tb/ahlen_gw_scan_tb.sv \
+	  --work $(CHECKS_DIR)/scan -- $(SCAN_SIM)
+
+# FOUR-STATE RUN
+xcheck: $(CELL_MODELS)
+	$(PYTHON) scripts/xcheck.py --log $(CHECKS_DIR)/xcheck/sim.log -- \
+	  $(XCHECK_SIM) $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) tb/ahlen_gw_xcheck_tb.sv
+
+# CELL COUNTS
+# The synthesized netlist is held to 1.5 times the planned size, and the
+# layout netlist, after repair has swapped flavours, to the SLVT share.
+check-cells: $(NETLIST) $(LAYOUT_NETLIST)
+	$(PYTHON) scripts/check_cells.py $(NETLIST) --planned-cells $(PLANNED_CELLS) --out $(CHECKS_DIR)/cells_synth.rpt
+	$(PYTHON) scripts/check_cells.py $(LAYOUT_NETLIST) --out $(CHECKS_DIR)/cells_layout.rpt
