@@ -1,0 +1,125 @@
+TOP := ahlen_gw
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/ahlen_gw.toml
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error design.json lists no RTL files)
+endif
+
+FUNC_SDC := constraints/ahlen_gw_func.sdc
+SHIFT_SDC := constraints/ahlen_gw_shift.sdc
+ECO_PORTS_SDC := constraints/ahlen_gw_func_eco_ports.sdc
+
+# The equivalence job refuses paths through a link, and build/ may be one.
+BUILD_DIR := $(shell mkdir -p build && cd build && pwd -P)
+SYNTH_DIR := build/synth
+LAYOUT_DIR := build/layout
+EQ_DIR := $(BUILD_DIR)/eq
+EQ_SYNTH_DIR := $(BUILD_DIR)/eq-synth
+EARLY_DIR := build/early
+TIMING_DIR := build/timing
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv equiv-synth early early-synth bench eco-ports ci FORCE
+FORCE:
+
+all: synth
+
+# CONTENT STAMPS
+# $(call input_stamp,FILES,SETTINGS) rewrites the target only when the
+# checksums of FILES or the SETTINGS text change. A stage that depends on its
+# stamp therefore reruns on a change of content, never on a newer date alone.
+define input_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+include tools/tools.mk
+
+# SYNTHESIS
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call input_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),$(SYNTH_RUN))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_RUN) $(TOP) $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+
+$(SYNTH_DIR)/cells.rpt: $(NETLIST) scripts/check_cells.py
+	$(PYTHON) scripts/check_cells.py $< --top $(TOP) --out $@.tmp || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+synth: $(NETLIST) $(SYNTH_DIR)/cells.rpt
+
+# EQUIVALENCE
+# The netlist of the placed database, with its scan chains stitched, is
+# proved against the RTL in functional mode.
+$(EQ_DIR)/placed.v.sha256: $(LAYOUT_DIR)/4_gpl.odb FORCE
+	$(call input_stamp,$(LAYOUT_DIR)/4_gpl.odb scripts/export_db.tcl,$(PNR_RUN))
+
+$(EQ_DIR)/placed.v: $(EQ_DIR)/placed.v.sha256
+	EXPORT_DB=$(LAYOUT_DIR)/4_gpl.odb EXPORT_VERILOG=$@ $(PNR_RUN) scripts/export_db.tcl > $(EQ_DIR)/export.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/export.log; exit 1; }
+
+$(EQ_DIR)/inputs.sha256: $(EQ_DIR)/placed.v FORCE
+	$(call input_stamp,$(RTL_FILES) $(EQ_DIR)/placed.v $(NETLIST) $(EQ_TOOLS),$(THREADS) $(EQ_WALL_S))
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256
+	$(call prove_equal,$(EQ_DIR),$(EQ_DIR)/placed.v)
+
+equiv: $(EQ_DIR)/passed
+
+$(EQ_SYNTH_DIR)/inputs.sha256: $(NETLIST) FORCE
+	$(call input_stamp,$(RTL_FILES) $(NETLIST) $(EQ_TOOLS),$(THREADS) $(EQ_WALL_S))
+
+$(EQ_SYNTH_DIR)/passed: $(EQ_SYNTH_DIR)/inputs.sha256
+	$(call prove_equal,$(EQ_SYNTH_DIR),$(NETLIST))
+
+equiv-synth: $(EQ_SYNTH_DIR)/passed
+
+# EARLY SIGN-OFF
+# Constraints, budgets and taps of the placed design, in every mode.
+$(EARLY_DIR)/4_gpl.def.sha256: $(LAYOUT_DIR)/4_gpl.odb FORCE
+	$(call input_stamp,$(LAYOUT_DIR)/4_gpl.odb scripts/export_db.tcl,$(PNR_RUN))
+
+$(EARLY_DIR)/4_gpl.def: $(EARLY_DIR)/4_gpl.def.sha256
+	EXPORT_DB=$(LAYOUT_DIR)/4_gpl.odb EXPORT_DEF=$@ $(PNR_RUN) scripts/export_db.tcl > $(EARLY_DIR)/export.log 2>&1 \
+	  || { tail -20 $(EARLY_DIR)/export.log; exit 1; }
+
+early: $(EARLY_DIR)/4_gpl.def
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out build/signoff-early
+
+early-synth: $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS) --out build/signoff-early-synth
+
+# BENCH
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-bench
+
+# ECO PORT BUDGETS
+# The handshake paths must keep 100 ps at the ECO's stream budgets on the
+# placed and repaired base.
+$(TIMING_DIR)/eco_ports.sha256: $(LAYOUT_DIR)/7_repair.def FORCE
+	$(call input_stamp,$(LAYOUT_DIR)/7_repair.def $(ECO_PORTS_SDC) scripts/report_port_paths.tcl,$(PNR_RUN))
+
+$(TIMING_DIR)/eco_ports.rpt: $(TIMING_DIR)/eco_ports.sha256
+	TIMING_DEF=$(LAYOUT_DIR)/7_repair.def TIMING_SDC=$(ECO_PORTS_SDC) TIMING_REPORT=$@ \
+	  $(PNR_RUN) scripts/report_port_paths.tcl > $(TIMING_DIR)/eco_ports.log 2>&1 \
+	  || { tail -20 $(TIMING_DIR)/eco_ports.log; exit 1; }
+
+eco-ports: $(TIMING_DIR)/eco_ports.rpt
+	$(PYTHON) scripts/check_port_slack.py $< --min-slack 100
+
+# CONTINUOUS INTEGRATION
+ci:
+	$(PYTHON) -m pytest -q tests
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) gpl
+	$(MAKE) check-floorplan
+	$(MAKE) equiv
+	$(MAKE) early
+
+include flow/stages.mk
+include scripts/checks.mk
