@@ -95,7 +95,7 @@ early-synth: $(NETLIST)
 
 # BENCH
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-bench
 
 # ECO PORT BUDGETS
 # The handshake paths must keep 100 ps at the ECO's stream budgets on the
@@ -115,6 +115,7 @@ eco-ports: $(TIMING_DIR)/eco_ports.rpt
 ci:
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) bench
+	$(MAKE) xcheck
 	$(MAKE) synth
 	$(MAKE) gpl
 	$(MAKE) check-floorplan

@@ -280,6 +280,11 @@ class Driver:
         frame = config_frame(self.rng, opcode, target, index, word, length)
         self.stream.add(frame, Intent("config_error"), control=True)
 
+    def _evict(self, bank, address):
+        for other in list(self.routes):
+            if set(other.placements.values()) == {(bank, address)}:
+                self.routes.remove(other)
+
     def _forget(self, bank, address):
         for route in self.routes:
             for vni, place in list(route.placements.items()):
@@ -329,17 +334,17 @@ class Driver:
     def hash_length(self, cls, family):
         return cap(self.lengths[cls][family], family)
 
-    def add_route(self, vrf, family, prefix, length, sid, classes=None, way=None, vnis=None):
+    def add_route(self, vrf, family, prefix, length, sid, classes=None, way=None, vnis=None, replace=False):
         route = Route(vrf, family, prefix & mask64(cap(length, family)), length, sid)
         for vni in (self.vnis_of(vrf) if vnis is None else vnis):
-            if not self._place(route, vni, classes, way):
+            if not self._place(route, vni, classes, way, replace):
                 for bank, address in route.placements.values():
                     self.write(BUCKET_BANK + bank, address, 0)
                 raise RuntimeError(f"no free bucket for {prefix:#x}/{length} VNI {vni}")
         self.routes.append(route)
         return route
 
-    def _place(self, route, vni, classes=None, way=None):
+    def _place(self, route, vni, classes=None, way=None, replace=False):
         if classes is None:
             classes = sorted(
                 (c for c in range(CLASSES) if self.hash_length(c, route.family) <= route.length),
@@ -350,7 +355,9 @@ class Driver:
             for choice in ([way] if way is not None else [0, 1]):
                 bank = 2 * cls + choice
                 if self.words.get((BUCKET_BANK + bank, address), 0) >> 35 & 1:
-                    continue
+                    if not replace:
+                        continue
+                    self._evict(bank, address)
                 spare_prefix = self.rng.randrange(1 << 64) & ~mask64(cap(route.length, route.family))
                 word = bucket_word(route.prefix | spare_prefix, route.length, route.family, route.vrf,
                                    route.sid, spare=self.rng.randrange(1 << 35))
@@ -390,25 +397,25 @@ class Driver:
         self.write(SOURCE_REGISTER, 0, address)
 
     # traffic
-    def expect(self, vni, family, key):
+    def hits(self, vni, family, key):
         vrf = self.vrf_of(vni)
-        if vrf is None:
-            return Intent("miss")
-        best = None
+        found = []
         for route in self.routes:
             place = route.placements.get(vni)
             length = cap(route.length, family)
-            if route.vrf != vrf or route.family != family or place is None:
+            if vrf is None or route.vrf != vrf or route.family != family or place is None:
                 continue
             if (key ^ route.prefix) & mask64(length):
                 continue
             bank, address = place
             if bucket_hash(route.prefix, self.hash_length(bank // 2, family), vni, family) != address:
                 continue
-            rank = (-length, bank)
-            if best is None or rank < best[0]:
-                best = (rank, route.sid)
-        return Intent("miss") if best is None else Intent("encapsulated", sid=best[1])
+            found.append((length, bank, route.sid))
+        return sorted(found, key=lambda hit: (-hit[0], hit[1]))
+
+    def expect(self, vni, family, key):
+        found = self.hits(vni, family, key)
+        return Intent("encapsulated", sid=found[0][2]) if found else Intent("miss")
 
     def send(self, spec, length=128, intent=None, **options):
         frame = vxlan_frame(self.rng, spec, length)
@@ -457,6 +464,43 @@ def tenant_destination(rng, family, base):
         return rng.choice(choices)
     upper = rng.choice([ipv6("2001:db8:0:1::"), ipv6("2001:db8:7:2::"), ipv6("2001:db9::")]) >> 64
     return upper << 64 | rng.randrange(1 << 64)
+
+
+def vni_at(address, low_bytes):
+    # the VNI hash is linear, so the top byte can be solved for any address
+    return (address ^ vni_hash(low_bytes)) << 16 | low_bytes
+
+
+def spare_vni_address(driver, start, taken=()):
+    used = {index for target, index in driver.words if target <= VNI_BANK + 1} | set(taken)
+    for offset in range(256):
+        address = (start + offset) & 0xFF
+        if address not in used:
+            return address
+    raise RuntimeError("no free VNI map address")
+
+
+def frame_for_key(rng, vni, family, key):
+    destination = key >> 32 if family == 0 else key << 64 | rng.randrange(1 << 64)
+    return Frame(vni, family, destination)
+
+
+def flipped(rng, key, position, width):
+    # invert one bit of the key and draw the bits after it
+    after = mask64(width) & ~mask64(position + 1)
+    return (key ^ 1 << (63 - position)) & ~after | rng.randrange(1 << 64) & after
+
+
+def class_zero_free(driver, vni):
+    buckets = [(bank, bucket_hash(0, 0, vni, family)) for bank in (0, 1) for family in (0, 1)]
+    return not any(driver.words.get((BUCKET_BANK + bank, bucket), 0) >> 35 & 1 for bank, bucket in buckets)
+
+
+def bucket_owner(driver, bank, address):
+    for route in driver.routes:
+        if (bank, address) in route.placements.values():
+            return route
+    return None
 
 
 # CASES
@@ -780,7 +824,206 @@ def case_tenants():
     driver.map_vni(twice, 300, valid=0, slot=(1, 1), install=False)
     driver.send(Frame(twice, 0, ipv4("10.1.4.4")), intent=Intent("encapsulated", sid=29))
     driver.send(Frame(crowd[1], 0, ipv4("10.1.4.4")), intent=Intent("encapsulated", sid=25))
+
+    tenant_candidates(driver)
+    tenant_vni_misses(driver)
+    tenant_chains(driver)
+    tenant_lengths(driver)
     return stream
+
+
+def tenant_candidates(driver):
+    # one VNI in each of the six candidate positions, with a route in every prefix bank
+    rng = driver.rng
+    taken = []
+    for slot in range(6):
+        start = 0x40 + 0x25 * slot
+        while True:
+            address = spare_vni_address(driver, start, taken)
+            members = [vni_at(address, 0x5100 + 0x10 * slot + position) for position in range(6)]
+            if class_zero_free(driver, members[slot]):
+                break
+            start = address + 1
+        taken.append(address)
+        vrfs = [0x600 + 8 * slot + position for position in range(6)]
+        words = [rng.randrange(1 << 17) << 111 for _ in range(2)]
+        for position, (member, vrf) in enumerate(zip(members, vrfs)):
+            words[position // 3] |= vni_entry(member, vrf) << (37 * (position % 3))
+        driver.write(VNI_BANK, address, words[0])
+        driver.write(VNI_BANK + 1, address, words[1])
+
+        vni = members[slot]
+        routes = []
+        for bank in range(8):
+            family = (slot + bank) % 2
+            cls = bank // 2
+            width = 32 if family == 0 else 64
+            length = 8 * cls + 4 if family == 0 else 16 * cls + 8
+            for _ in range(1000):
+                prefix = (bank << 61 | rng.randrange(1 << 61)) & mask64(width)
+                bucket = bucket_hash(prefix, driver.hash_length(cls, family), vni, family)
+                if not driver.words.get((BUCKET_BANK + bank, bucket), 0) >> 35 & 1:
+                    break
+            else:
+                raise RuntimeError(f"no free bucket in bank {bank} for VNI {vni:#x}")
+            routes.append(driver.add_route(vrfs[slot], family, prefix, length, (8 * slot + bank) % 40,
+                                           classes=[cls], way=bank % 2, vnis=[vni]))
+        for bank, route in enumerate(routes):
+            width = 32 if route.family == 0 else 64
+            key = route.prefix | rng.randrange(1 << 64) & mask64(width) & ~mask64(route.length)
+            assert [hit[1] for hit in driver.hits(vni, route.family, key)] == [bank]
+            driver.send(frame_for_key(rng, vni, route.family, key), intent=Intent("encapsulated", sid=route.sid))
+
+
+def tenant_vni_misses(driver):
+    # VNI misses whose buckets hold routes of the VRF in the last candidate
+    rng = driver.rng
+
+    # empty map word, so every entry gives VRF 0
+    start = 0xC0
+    while True:
+        address = spare_vni_address(driver, start)
+        stray = vni_at(address, 0x7700)
+        if class_zero_free(driver, stray):
+            break
+        start = address + 1
+    driver.add_route(0, 0, 0, 0, 1, vnis=[stray])
+    driver.add_route(0, 1, 0, 0, 21, vnis=[stray])
+    driver.add_route(0, 0, ipv4("10.1.1.0") << 32, 24, 3, vnis=[stray])
+    driver.add_route(0, 1, ipv6("2001:db8::") >> 64, 48, 23, vnis=[stray])
+    probes = [(0, ipv4("10.1.1.1")), (0, ipv4("10.2.2.2")), (1, ipv6("2001:db8::1")), (1, ipv6("3000::1"))]
+    for family, destination in probes:
+        driver.send(Frame(stray, family, destination), intent=Intent("miss"))
+    driver.map_vni(stray, 0, install=False)
+    for family, destination in probes:
+        spec = Frame(stray, family, destination)
+        intent = driver.expect(stray, family, spec.key)
+        assert intent.kind == "encapsulated"
+        driver.send(spec, intent=intent)
+
+    # all six entries taken by other VNIs
+    address = spare_vni_address(driver, 0xD0)
+    members = [vni_at(address, 0x7800 + position) for position in range(6)]
+    outsider = vni_at(address, 0x78FF)
+    words = [0, 0]
+    for position, member in enumerate(members):
+        words[position // 3] |= vni_entry(member, 0x710 + position) << (37 * (position % 3))
+    driver.write(VNI_BANK, address, words[0])
+    driver.write(VNI_BANK + 1, address, words[1])
+    bases = []
+    for position in range(6):
+        family = position % 2
+        width = 32 if family == 0 else 64
+        base = (position << 61 | rng.randrange(1 << 61)) & mask64(width)
+        driver.add_route(0x710 + position, family, base, 24 if family == 0 else 48, 30 + position, vnis=[outsider])
+        bases.append((family, base))
+    for family, base in bases:
+        driver.send(frame_for_key(rng, outsider, family, base), intent=Intent("miss"))
+    driver.map_vni(outsider, 0x715, slot=(1, 2), install=False)
+    for family, base in bases:
+        intent = driver.expect(outsider, family, base)
+        assert intent.kind == ("encapsulated" if base == bases[5][1] else "miss")
+        driver.send(frame_for_key(rng, outsider, family, base), intent=intent)
+
+    # the packet's own VNI in the last entry, not valid
+    address = spare_vni_address(driver, 0xD8)
+    members = [vni_at(address, 0x7900 + position) for position in range(5)]
+    ghost = vni_at(address, 0x79FF)
+    words = [0, vni_entry(ghost, 0x720, valid=0) << 74]
+    for position, member in enumerate(members):
+        words[position // 3] |= vni_entry(member, 0x718 + position) << (37 * (position % 3))
+    driver.write(VNI_BANK, address, words[0])
+    driver.write(VNI_BANK + 1, address, words[1])
+    driver.add_route(0x720, 0, 0, 0, 7, vnis=[ghost])
+    driver.add_route(0x720, 1, 0, 0, 8, vnis=[ghost])
+    driver.send(Frame(ghost, 0, ipv4("10.3.3.3")), intent=Intent("miss"))
+    driver.send(Frame(ghost, 1, ipv6("2001:db8:3::3")), intent=Intent("miss"))
+    driver.map_vni(ghost, 0x720, slot=(1, 2), install=False)
+    driver.send(Frame(ghost, 0, ipv4("10.3.3.3")), intent=Intent("encapsulated", sid=7))
+    driver.send(Frame(ghost, 1, ipv6("2001:db8:3::3")), intent=Intent("encapsulated", sid=8))
+
+
+def tenant_chains(driver):
+    # nested routes in all eight banks, hit two, three and up to eight at a time
+    rng = driver.rng
+    address = spare_vni_address(driver, 0x90)
+    vni = vni_at(address, 0x7A00)
+    driver.map_vni(vni, 0x7A0, install=False)
+
+    # the zigzag orders and their reverses put every ordered pair of banks next to each other once
+    zigzag = [0, 1, 7, 2, 6, 3, 5, 4]
+    orders = []
+    for shift in range(4):
+        order = [(bank + shift) % 8 for bank in zigzag]
+        orders += [order, order[::-1]]
+    pairs = {(shorter, longer) for order in orders for shorter, longer in zip(order, order[1:])}
+    assert len(pairs) == 56
+
+    sids = [16 | 1 << (position % 4) for position in range(8)]
+    chain = []
+    for number, order in enumerate(orders):
+        family = number % 2
+        width = 32 if family == 0 else 64
+        offset = number // 2 % 2
+        lengths = [24 + position + offset if family == 0 else 48 + 2 * position + offset for position in range(8)]
+        for _ in range(1000):
+            base = rng.randrange(1 << 64) & mask64(width)
+            places = [(bank, bucket_hash(base, driver.hash_length(bank // 2, family), vni, family))
+                      for bank in order]
+            if all(not driver.words.get((BUCKET_BANK + bank, bucket), 0) >> 35 & 1
+                   or bucket_owner(driver, bank, bucket) in chain for bank, bucket in places):
+                break
+        else:
+            raise RuntimeError(f"no free buckets for the bank order {order}")
+        routes = [driver.add_route(0x7A0, family, base, lengths[position], sids[position], classes=[bank // 2],
+                                   way=bank % 2, vnis=[vni], replace=True)
+                  for position, bank in enumerate(order)]
+        chain = [route for route in chain if route in driver.routes] + routes
+        for position in range(1, 8):
+            if position < 7:
+                key = flipped(rng, base, lengths[position], width)
+            else:
+                key = base | rng.randrange(1 << 64) & mask64(width) & ~mask64(lengths[7])
+            assert [hit[1] for hit in driver.hits(vni, family, key)] == order[position::-1]
+            intent = Intent("encapsulated", sid=sids[position])
+            driver.send(frame_for_key(rng, vni, family, key), intent=intent)
+
+
+def tenant_lengths(driver):
+    # every prefix length in bank 4, and a spread of them in the other banks
+    rng = driver.rng
+    for cls in range(1, CLASSES):
+        driver.set_class(cls, 0, 0, rehash=False)
+    others = [0, 1, 2, 3, 5, 6, 7]
+    for sweep in range(2):
+        address = spare_vni_address(driver, 0xE0)
+        vni = vni_at(address, 0x7C00 + sweep)
+        vrf = 0x7C0 + sweep
+        driver.map_vni(vni, vrf, install=False)
+        for family in (0, 1):
+            width = 32 if family == 0 else 64
+            base = rng.randrange(1 << 64) & mask64(width)
+            holder = {}
+
+            def install(bank, length):
+                driver.add_route(vrf, family, base, length, length % 40, classes=[bank // 2], way=bank % 2,
+                                 vnis=[vni], replace=True)
+                holder[length] = bank
+
+            # each packet is just inside the last route but one and just outside the last
+            for length in range(width + 1):
+                install(4 if length % 2 == sweep else others[(length // 2 + 3 * sweep) % 7], length)
+                if length:
+                    key = flipped(rng, base, length - 1, width)
+                    assert driver.hits(vni, family, key)[0][:2] == (length - 1, holder[length - 1])
+                    driver.send(frame_for_key(rng, vni, family, key), intent=Intent("encapsulated",
+                                                                                   sid=(length - 1) % 40))
+
+            # lengths beyond the family's width act as the width
+            for length in ((33, 40, 64, 127) if family == 0 else (65, 100, 127)):
+                install(holder[width], length)
+                for key in (base, flipped(rng, base, width - 1, width)):
+                    driver.send(frame_for_key(rng, vni, family, key), intent=driver.expect(vni, family, key))
 
 
 def case_config():
@@ -870,6 +1113,35 @@ def case_config():
     for cls in range(CLASSES):
         driver.read(CLASS_REGISTER, cls)
     driver.send(Frame(vni, 0, ipv4("10.1.1.1")))
+
+    # refused packets that would change a table word if they were carried out
+    opcodes = (0x00, 0x03, 0x04, 0x11, 0x80, 0xFE, 0xFF)
+    targets = [VNI_BANK, VNI_BANK + 1] + [BUCKET_BANK + bank for bank in range(2 * CLASSES)]
+    for number, target in enumerate(targets):
+        indexes = [index for table, index in sorted(driver.words) if table == target] or [rng.randrange(256)]
+        for index in indexes[:2]:
+            driver.refuse(opcodes[number % len(opcodes)], target, index, rng.randrange(1 << 128))
+            driver.read(target, index)
+    for cls in range(CLASSES):
+        driver.refuse(opcodes[cls + 2], CLASS_REGISTER, cls, rng.randrange(1 << 128))
+        driver.read(CLASS_REGISTER, cls)
+
+    # out-of-range targets and indexes next to words they could alias
+    aliases = [(0x02, VNI_BANK), (0x03, VNI_BANK + 1), (0x0E, VNI_BANK), (0x18, BUCKET_BANK),
+               (0x1C, BUCKET_BANK + 4), (0x1F, BUCKET_BANK + 7), (0x24, SID_BANK), (0x27, SID_BANK + 3)]
+    for target, table in aliases:
+        indexes = [index for bank, index in sorted(driver.words) if bank == table] or [0x11]
+        driver.refuse(WRITE, target, indexes[0], rng.randrange(1 << 128))
+        driver.read(table, indexes[0])
+    for index in (4, 5, 7, 0x84, 0xFF):
+        driver.refuse(WRITE, CLASS_REGISTER, index, 0x3F3F)
+        driver.read(CLASS_REGISTER, index % CLASSES)
+    driver.refuse(WRITE, SOURCE_REGISTER, 0x80, rng.randrange(1 << 128))
+    driver.read(SOURCE_REGISTER, 0)
+    driver.send(Frame(vni, 0, ipv4("10.1.1.1")))
+    driver.send(Frame(vni, 1, ipv6("2001:db8:0:1::1")))
+    driver.send(Frame(0x0B0B0B, 0, ipv4("10.50.1.1")))
+    driver.send(Frame(0x0B0B0B, 1, ipv6("2001:db8:77::9")))
 
     # long, partial and reserved-byte configuration packets
     driver.write(SID_BANK + 0, 4, sid_value(44, 0), length=200, reserved=0x5A)
