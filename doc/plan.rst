@@ -48,16 +48,18 @@ Each unit is one module in its own file under ``rtl/``. From west to east:
   the FIFO passes through it in cut-through.
 - ``ahlen_encap`` reads the SID list and the source address register when the
   packet reaches the head of the queue, and builds 54 to 110 bytes of
-  Ethernet, IPv6 and SRH.
+  Ethernet, IPv6 and SRH. It holds the SID banks and the 128-bit source
+  address register (target 0x31, reset value 0), and makes the configuration
+  accesses to both at this point of the pipeline.
 - ``ahlen_rotator`` removes the old headers, inserts the new ones and realigns
   the body in two stages (coarse and fine) over a two-beat window.
 - ``ahlen_egress`` holds the port registers, whose hold select is the
   ``m_axis_tready`` pin, and a two-entry skid buffer. It sets TUSER bit 6 on
   the first beat of every packet.
-- ``ahlen_config`` carries out configuration packets, one 128-bit word each.
-  The 128-bit source address register (target 0x31, reset value 0) belongs to
-  it and is read and written at the SID-table point. After reset it clears
-  every table word in a 256-cycle walk.
+- ``ahlen_config`` decodes configuration packets, one 128-bit word each, makes
+  the accesses to the VNI and prefix banks and the class registers, and hands
+  those to the SID banks and the source address register on to the
+  encapsulator. After reset it clears every table word in a 256-cycle walk.
 - ``ahlen_passthru`` holds the two ``pt`` stages. Stage 2 loads on the stage-1
   valid. No ``pt`` flop is reset and the valid flops are not gated, because
   the bus has no ready and runs through a reset of the slice.

@@ -1,0 +1,40 @@
+Run records
+===========
+
+One row per run that decided something. Timing is at SS in the functional
+mode, with ideal clocks before the clock tree. Each record gives the paths,
+the cause and what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - core area (um2)
+     - record
+   * - trial floorplan at NUM_CLASSES = 5
+     - ce49504 with NUM_CLASSES = 5
+     - floorplan, stopped (row too long)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - 59,617 (345.55 x 172.53)
+     - 2026-12-22_num_classes_5.rst
+   * - trial netlist through placement
+     - 5581f26
+     - placement repair
+     - +120.4 (-144.8 before repair)
+     - 0
+     - not run
+     - 1.8% of the die above capacity at global route, no layer short of tracks
+     - not run
+     - 53,757 (328.00 x 163.89)
+     - 2026-12-22_trial_netlist.rst
