@@ -595,5 +595,6 @@ Scan
 
 In functional mode ``scan_en`` and ``test_mode`` must be 0. In scan shift
 both are 1, and the 16 chains shift from ``scan_in[k]`` to ``scan_out[k]``
-on each rising edge. The chains invert: a 1 shifted in leaves as a 0 on an
-odd number of inversions, as the chain list states.
+on each rising edge. The scan flops have inverting outputs, so a chain with
+an odd number of flops gives out the complement of what was shifted in. The
+chain list written by the layout flow gives each chain's length and parity.
