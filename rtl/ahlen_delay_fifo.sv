@@ -27,22 +27,23 @@ module ahlen_delay_fifo #(
   // POINTERS
   logic [BITS:0] write_pointer;
   logic [BITS:0] read_pointer;
+  logic [BITS:0] write_pointer_next;
+  logic [BITS:0] read_pointer_next;
   logic          empty;
   logic          read;
 
-  assign empty = write_pointer == read_pointer;
+  assign write_pointer_next = write_pointer + {{BITS{1'b0}}, beat_valid};
+  assign read_pointer_next = read_pointer + {{BITS{1'b0}}, read};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      empty <= 1'b1;
     end else begin
-      if (beat_valid) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (read) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer_next;
+      empty <= write_pointer_next == read_pointer_next;
     end
   end
 

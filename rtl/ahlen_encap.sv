@@ -194,7 +194,8 @@ module ahlen_encap (
   logic [127:0] capture_sid0;
   logic [127:0] capture_sid1;
   logic [127:0] capture_sid2;
-  logic [127:0] capture_sid3;
+  logic [95:0]  capture_macs;
+  logic [1:0]   capture_count;
   logic         capture_clk;
   logic         capture_word_clk;
   logic         capture_list_clk;
@@ -246,7 +247,8 @@ module ahlen_encap (
   always_ff @(posedge capture_list_clk) begin
     capture_sid1 <= bank_read_data[1];
     capture_sid2 <= bank_read_data[2];
-    capture_sid3 <= bank_read_data[3];
+    capture_macs <= bank_read_data[3][127:32];
+    capture_count <= bank_read_data[3][1:0];
   end
 
   // SOURCE ADDRESS REGISTER
@@ -290,9 +292,9 @@ module ahlen_encap (
   logic [7:0]  last_entry;
   logic [7:0]  header [110];
 
-  assign two_sids = capture_sid3[1:0] == 2'd2;
-  assign three_sids = capture_sid3[1:0] == 2'd3;
-  assign one_sid = !capture_sid3[1];
+  assign two_sids = capture_count == 2'd2;
+  assign three_sids = capture_count == 2'd3;
+  assign one_sid = !capture_count[1];
   assign inner_protocol = capture_family ? 8'd41 : 8'd4;
   assign payload_length = capture_inner_length + (three_sids ? 16'd56 : two_sids ? 16'd40 : 16'd0);
   assign last_entry = three_sids ? 8'd2 : 8'd1;
@@ -300,7 +302,7 @@ module ahlen_encap (
   // Byte k of a word is bits 127-8k down to 120-8k.
   always_comb begin
     for (int k = 0; k < 12; k++) begin
-      header[k] = capture_sid3[127-8*k -: 8];
+      header[k] = capture_macs[95-8*k -: 8];
     end
     header[12] = 8'h86;
     header[13] = 8'hdd;

@@ -60,8 +60,12 @@ module ahlen_result_queue #(
   assign desc_entry = {desc_kind, desc_index, desc_carried, desc_control, desc_detail};
 
   // POINTERS
+  // The empty flag is a flop of its own because it selects the bypass on the
+  // path to the SID bank address pins.
   logic [DESC_BITS:0] write_pointer;
   logic [DESC_BITS:0] read_pointer;
+  logic [DESC_BITS:0] write_pointer_next;
+  logic [DESC_BITS:0] read_pointer_next;
   logic [CFG_BITS:0]  word_write_pointer;
   logic [CFG_BITS:0]  word_read_pointer;
   logic               empty;
@@ -70,25 +74,24 @@ module ahlen_result_queue #(
   logic               word_push;
   logic               word_pop;
 
-  assign empty = write_pointer == read_pointer;
   assign push = desc_valid && !(empty && head_pop);
   assign pop_stored = head_pop && !empty;
   assign word_push = push && desc_is_config;
   assign word_pop = pop_stored && head_kind == KIND_CONFIG;
+  assign write_pointer_next = write_pointer + {{DESC_BITS{1'b0}}, push};
+  assign read_pointer_next = read_pointer + {{DESC_BITS{1'b0}}, pop_stored};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      empty <= 1'b1;
       word_write_pointer <= '0;
       word_read_pointer <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 1'b1;
-      end
-      if (pop_stored) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
+      write_pointer <= write_pointer_next;
+      read_pointer <= read_pointer_next;
+      empty <= write_pointer_next == read_pointer_next;
       if (word_push) begin
         word_write_pointer <= word_write_pointer + 1'b1;
       end
