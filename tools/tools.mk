@@ -11,6 +11,10 @@ SYNTH_RUN = ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn $(SYNTH_SCRIPT)
 # $(PNR_RUN) SCRIPT runs an OpenROAD Tcl script and exits.
 PNR_RUN = laypnr -threads $(THREADS) -exit
 
+# The tree builder trades skew for timing unless it is bounded, which moved
+# port registers and macro clocks out of their windows.
+CTS_ARGS = -max_skew 30
+
 # EQUIVALENCE
 # $(call prove_equal,JOB_DIR,NETLIST) proves NETLIST equal to the RTL in
 # JOB_DIR, which must be a real path. The scan enable is held low and the scan
