@@ -73,3 +73,35 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set power_layers {M8 M9}
 set route_adjustment 0.25         ;# share of each layer's tracks held back for detailed routing
+
+# CLOCK TREE
+set timing_corners {ss SS ff FF}   ;# session corner and Liberty tag, slow first
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_options [setting_from_env CTS_ARGS {}]
+set macro_clock_driver BUFx12_ASAP7_75t_L   ;# drives the macro's clock pins, 25 fF each
+set macro_clock_delay BUFx4_ASAP7_75t_L
+set macro_clock_trims {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set macro_clock_advance {30 40}     ;# ps ahead of the registers' mean arrival, fast corner
+set advance_tolerance 3.0          ;# ps from the window's middle that ends the search
+set tap_reach 100.0                ;# um from a macro's clock pin to the tap's nearest cell
+set tap_users_max 4
+set candidates_max 16              ;# chains built and timed for each macro
+set driver_stages_max 4
+set stage_delay 18.0               ;# ps a driver stage at the fast corner, to rank taps
+set wire_delay 0.15                ;# ps per um from the tap, to rank taps
+set port_skew_limit 30             ;# ps from the mean arrival, registers on port paths
+set setup_margin 10
+set hold_margin 5
+set hold_delay_cells {HB*xp67_ASAP7_75t_*}   ;# the kit's delay cells, for hold repair alone
+
+# GLOBAL ROUTE
+# Share of each layer's tracks that global routing leaves to detailed
+# routing. M2 and M3 reach the cell pins. M5 to M7 cross the table row,
+# where they carry long straight wires and no pins, so they keep less.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+
+# DETAILED ROUTE
+# One set of fill cells for each Vt, since their implants differ.
+set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}

@@ -1,8 +1,14 @@
 OPENROAD ?= openroad
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS)
+# Options of the router's own for the clock tree, such as its skew bound.
+CTS_ARGS ?=
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) CTS_ARGS='$(CTS_ARGS)'
+# The kit ships no layout for its fake macros.
+GDS_ALLOW_EMPTY ?= fake.*
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CONGESTION_LAYERS := M3 M5 M6
 
-.PHONY: floorplan gpl place check-floorplan picture congestion
+.PHONY: floorplan gpl place check-floorplan picture congestion cts global-route route gds pictures congestion-map
 
 # $(call layout_stage,STAGE,SCRIPT) runs one stage script and keeps its log.
 define layout_stage
@@ -80,3 +86,77 @@ $(LAYOUT_DIR)/congestion.rpt: $(LAYOUT_DIR)/7_repair.odb flow/congestion.tcl $(F
 	$(call layout_stage,congestion,flow/congestion.tcl)
 
 congestion: $(LAYOUT_DIR)/congestion.rpt
+
+# CLOCK TREE
+$(LAYOUT_DIR)/8_cts.sha256: $(LAYOUT_DIR)/7_repair.odb FORCE
+	$(call input_stamp,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/cts.tcl,$(PNR_RUN) $(CTS_ARGS))
+
+$(LAYOUT_DIR)/8_cts.odb $(LAYOUT_DIR)/8_cts.def &: $(LAYOUT_DIR)/8_cts.sha256
+	$(call layout_stage,8_cts,flow/cts.tcl)
+
+cts: $(LAYOUT_DIR)/8_cts.odb
+
+# GLOBAL ROUTE
+# The stage stops when any gcell is over capacity. Its gcell map stays, so
+# that congestion-map can draw a route that failed.
+$(LAYOUT_DIR)/9_global_route.sha256: $(LAYOUT_DIR)/8_cts.odb FORCE
+	$(call input_stamp,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/global_route.tcl,$(PNR_RUN))
+
+$(LAYOUT_DIR)/9_global_route.odb $(LAYOUT_DIR)/9_global_route.def &: $(LAYOUT_DIR)/9_global_route.sha256
+	$(call layout_stage,9_global_route,flow/global_route.tcl)
+
+global-route: $(LAYOUT_DIR)/9_global_route.odb
+
+# DETAILED ROUTE, FILL AND ROUTE CHECK
+$(LAYOUT_DIR)/10_detail_route.sha256: $(LAYOUT_DIR)/9_global_route.odb FORCE
+	$(call input_stamp,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/detail_route.tcl,$(PNR_RUN))
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/10_detail_route.sha256
+	$(call layout_stage,10_detail_route,flow/detail_route.tcl)
+
+route: $(LAYOUT_DIR)/final.odb
+
+# GDS
+$(LAYOUT_DIR)/final.gds.sha256: $(LAYOUT_DIR)/final.def FORCE
+	$(call input_stamp,$< flow/stream_gds.py,$(PYTHON) $(PLATFORM_DIR) $(GDS_ALLOW_EMPTY))
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.gds.sha256
+	$(PYTHON) flow/stream_gds.py --def $(LAYOUT_DIR)/final.def --platform $(PLATFORM_DIR) \
+	  --macro-lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  --top $(TOP) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LAYOUT_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+
+gds: $(LAYOUT_DIR)/final.gds
+
+# PICTURES
+$(LAYOUT_DIR)/routed.png.sha256: $(LAYOUT_DIR)/final.def FORCE
+	$(call input_stamp,$< $(FLOW_SCRIPTS) flow/picture.tcl,$(OPENROAD))
+
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/routed.png.sha256
+	PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
+
+CONGESTION_PICTURES := $(foreach layer,$(CONGESTION_LAYERS),$(LAYOUT_DIR)/congestion_$(layer).png)
+
+$(LAYOUT_DIR)/congestion.png.sha256: $(LAYOUT_DIR)/9_global_route.def FORCE
+	$(call input_stamp,$< $(LAYOUT_DIR)/9_global_route.gcells $(FLOW_SCRIPTS) flow/congestion_map.tcl,$(OPENROAD) $(CONGESTION_LAYERS))
+
+$(CONGESTION_PICTURES) &: $(LAYOUT_DIR)/congestion.png.sha256
+	$(call congestion_pictures,$(LAYOUT_DIR)/9_global_route.def)
+
+pictures: $(LAYOUT_DIR)/routed.png $(CONGESTION_PICTURES)
+
+# The last global route's map on the clock tree's DEF, also after a route
+# that stopped on overflow.
+congestion-map: $(LAYOUT_DIR)/8_cts.def
+	@test $(LAYOUT_DIR)/9_global_route.gcells -nt $< \
+	  || { echo "the global route map is older than the clock tree: run make global-route"; exit 1; }
+	$(call congestion_pictures,$(LAYOUT_DIR)/8_cts.def)
+
+define congestion_pictures
+	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=$(1) PICTURE_GCELLS=$(LAYOUT_DIR)/9_global_route.gcells \
+	  PICTURE_LAYERS='$(CONGESTION_LAYERS)' PICTURE_FILE=$(LAYOUT_DIR)/congestion_LAYER.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/congestion_map.tcl > $(LAYOUT_DIR)/congestion_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/congestion_picture.log; exit 1; }
+endef
