@@ -140,18 +140,23 @@ module ahlen_ingress #(
 
   // Packet credits hold back only a beat that starts a packet, so a packet
   // is never stalled between its beats. Whether the next beat starts one is
-  // known from the beat on the pins now, which makes s_axis_tvalid and
-  // s_axis_tlast port paths into the ready flop.
+  // known from the beat on the pins now. Both readies are worked out from
+  // flops alone, and s_axis_tvalid and s_axis_tlast only select between
+  // them, because these port paths must keep 100 ps at the ECO's budget.
   logic expect_first;
   logic next_first;
   logic beat_room;
   logic packet_room;
+  logic ready_if_first;
+  logic ready_if_middle;
 
   assign next_first = accept ? s_axis_tlast : expect_first;
   assign beat_room = 32'(beat_count_next) + 32'(s_axis_tready) < DELAY_DEPTH;
   assign packet_room = (32'(desc_count_next) + 32'(s_axis_tready) < DESC_DEPTH)
                     && (32'(control_count_next) + 32'(s_axis_tready) < CFG_DEPTH);
-  assign room = beat_room && (packet_room || !next_first);
+  assign ready_if_first = beat_room && packet_room && !walk_active;
+  assign ready_if_middle = beat_room && !walk_active;
+  assign room = next_first ? ready_if_first : ready_if_middle;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -165,7 +170,7 @@ module ahlen_ingress #(
       desc_count <= desc_count_next;
       control_count <= control_count_next;
       expect_first <= next_first;
-      s_axis_tready <= room && !walk_active;
+      s_axis_tready <= room;
     end
   end
 
