@@ -7,8 +7,11 @@ $(error design.json lists no RTL files)
 endif
 
 FUNC_SDC := constraints/ahlen_gw_func.sdc
+
+# Synthesis and layout work to the design budgets of the functional SDC,
+# which hold the margin that the ECO needs on the handshake paths.
+FLOW_BUDGETS := STREAM_BUDGETS=design
 SHIFT_SDC := constraints/ahlen_gw_shift.sdc
-ECO_PORTS_SDC := constraints/ahlen_gw_func_eco_ports.sdc
 
 # The equivalence job refuses paths through a link, and build/ may be one.
 BUILD_DIR := $(shell mkdir -p build && cd build && pwd -P)
@@ -40,10 +43,10 @@ include tools/tools.mk
 
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call input_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),$(SYNTH_RUN))
+	$(call input_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),$(FLOW_BUDGETS) $(SYNTH_RUN))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
-	$(SYNTH_RUN) $(TOP) $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(FLOW_BUDGETS) $(SYNTH_RUN) $(TOP) $(SYNTH_DIR) $(FUNC_SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 
 $(SYNTH_DIR)/cells.rpt: $(NETLIST) scripts/check_cells.py
@@ -101,10 +104,10 @@ bench:
 # The handshake paths must keep 100 ps at the ECO's stream budgets on the
 # placed and repaired base.
 $(TIMING_DIR)/eco_ports.sha256: $(LAYOUT_DIR)/7_repair.def FORCE
-	$(call input_stamp,$(LAYOUT_DIR)/7_repair.def $(ECO_PORTS_SDC) scripts/report_port_paths.tcl,$(PNR_RUN))
+	$(call input_stamp,$(LAYOUT_DIR)/7_repair.def $(FUNC_SDC) scripts/report_port_paths.tcl,$(PNR_RUN))
 
 $(TIMING_DIR)/eco_ports.rpt: $(TIMING_DIR)/eco_ports.sha256
-	TIMING_DEF=$(LAYOUT_DIR)/7_repair.def TIMING_SDC=$(ECO_PORTS_SDC) TIMING_REPORT=$@ \
+	STREAM_BUDGETS=eco TIMING_DEF=$(LAYOUT_DIR)/7_repair.def TIMING_SDC=$(FUNC_SDC) TIMING_REPORT=$@ \
 	  $(PNR_RUN) scripts/report_port_paths.tcl > $(TIMING_DIR)/eco_ports.log 2>&1 \
 	  || { tail -20 $(TIMING_DIR)/eco_ports.log; exit 1; }
 
@@ -124,3 +127,4 @@ ci:
 
 include flow/stages.mk
 include scripts/checks.mk
+include flow/handoff.mk

@@ -29,23 +29,41 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# STREAM BUDGET SET
+# Sign-off takes the specification's budgets. The ECO port check sets
+# STREAM_BUDGETS to eco, and synthesis and layout set it to design: the ECO's
+# budgets with 100 ps more on the four handshake inputs, so that the tools
+# leave the base the margin that the ECO needs on these paths.
+set budget_set base
+if {[info exists ::env(STREAM_BUDGETS)]} {
+  set budget_set $::env(STREAM_BUDGETS)
+}
+set ingress_budget [dict get {base 400 eco 500 design 500} $budget_set]
+set egress_budget [dict get {base 450 eco 550 design 550} $budget_set]
+set handshake_margin [dict get {base 0 eco 0 design 100} $budget_set]
+
 # INGRESS STREAM, WEST EDGE
-set ingress_inputs [get_ports {s_axis_tdata s_axis_tkeep s_axis_tuser s_axis_tlast s_axis_tvalid}]
-set_input_delay {*}$outside -max 400 $ingress_inputs
+set ingress_inputs [get_ports {s_axis_tdata s_axis_tkeep s_axis_tuser}]
+set_input_delay {*}$outside -max $ingress_budget $ingress_inputs
 set_input_delay {*}$outside -min 0 $ingress_inputs
+set ingress_handshake [get_ports {s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$outside -max [expr {$ingress_budget + $handshake_margin}] $ingress_handshake
+set_input_delay {*}$outside -min 0 $ingress_handshake
 set_output_delay {*}$outside -max 400 [get_ports s_axis_tready]
 set_output_delay {*}$outside -min 0 [get_ports s_axis_tready]
 
 # EGRESS STREAM, EAST EDGE
 set egress_outputs [get_ports {m_axis_tdata m_axis_tkeep m_axis_tuser m_axis_tlast m_axis_tvalid}]
-set_output_delay {*}$outside -max 450 $egress_outputs
+set_output_delay {*}$outside -max $egress_budget $egress_outputs
 set_output_delay {*}$outside -min 0 $egress_outputs
-set_input_delay {*}$outside -max 450 [get_ports m_axis_tready]
+set_input_delay {*}$outside -max [expr {450 + $handshake_margin}] [get_ports m_axis_tready]
 set_input_delay {*}$outside -min 0 [get_ports m_axis_tready]
 
 # PASS-THROUGH BUS, NORTH TO SOUTH
-set_input_delay {*}$outside -max 500 [get_ports {pt_in_data pt_in_valid}]
-set_input_delay {*}$outside -min 0 [get_ports {pt_in_data pt_in_valid}]
+set_input_delay {*}$outside -max 500 [get_ports pt_in_data]
+set_input_delay {*}$outside -min 0 [get_ports pt_in_data]
+set_input_delay {*}$outside -max [expr {500 + $handshake_margin}] [get_ports pt_in_valid]
+set_input_delay {*}$outside -min 0 [get_ports pt_in_valid]
 set_output_delay {*}$outside -max 500 [get_ports {pt_out_data pt_out_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {pt_out_data pt_out_valid}]
 
