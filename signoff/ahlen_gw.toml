@@ -60,3 +60,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+[[fault]]
+name = "pass_through_pin_east"
+build = "python3 tests/faults/damage.py move-pin build/layout/5_detail_place.def pt_out_data[0]"
+command = "make check-floorplan -o build/layout/5_detail_place.def -o build/layout/scan_chains.txt"
+says = "is not in the west half"
+needs = ["build/layout/3_scan_replace.def", "build/layout/5_detail_place.def", "build/layout/scan_chains.txt"]
+
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/damage.py slvt build/synth/ahlen_gw.v --share 0.3"
+command = "python3 scripts/check_cells.py build/synth/ahlen_gw.v --planned-cells 48000"
+says = "FAIL: SLVT is"
+needs = ["build/synth/ahlen_gw.v"]
+
+[[fault]]
+name = "handshake_slack"
+build = "make build/timing/eco_ports.rpt -o build/layout/7_repair.def && python3 tests/faults/damage.py slack build/timing/eco_ports.rpt s_axis_tvalid"
+command = "make eco-ports -o build/layout/7_repair.def"
+says = "FAIL: s_axis_tvalid: 60.0 ps, needs 100"
+needs = ["build/layout/7_repair.def"]
+
+[[fault]]
+name = "scan_chain_order"
+build = "python3 tests/faults/damage.py swap-flops build/layout/scan_chains.txt --chain 3 --place 100"
+command = "make scan-shift -o build/layout/7_repair.def -o build/layout/final.def -o build/layout/scan_chains.txt"
+says = "FAIL: chain 3:"
+needs = ["build/layout/7_repair.def", "build/layout/scan_chains.txt"]
+
+[[fault]]
+patch = "tests/faults/egress_valid_reset.patch"
+command = "make xcheck"
+says = "m_axis_tvalid is unknown"
+
+[[fault]]
+name = "expected_stream"
+build = "python3 tests/faults/damage.py flip tests/cases/onebeat.exp.hex"
+command = "python3 -m pytest -q tests/test_model.py"
+says = "FAILED tests/test_model.py::test_committed_cases_match_model"
