@@ -128,3 +128,4 @@ ci:
 include flow/stages.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include scripts/supply.mk

@@ -346,10 +346,12 @@ Power grid and IR drop
 ----------------------
 
 Standard cells take power from M1 and M2 followpins. Above them the grid has
-horizontal straps on M8 and vertical straps on M9, each 1.6 um wide with VDD
-and VSS straps 5 um apart (10 um pitch per net). Stacked vias join M9 to M2
-wherever a strap crosses a rail of its net, and the macros' M4 supply stripes
-to M9 over each macro. M3 to M7 carry no straps, only the stacks, which take
+vertical straps on M9, 1.2 um wide at a 6.48 um pitch per net, and narrow
+horizontal straps on M8 (0.12 um at 0.54 um), each midway between two rails.
+M8 cannot carry wide straps here, because a wide strap over a rail of the
+other net would cut that rail's stacks. Stacked vias join M9 to M2 wherever a
+strap crosses a rail of its net, and the macros' M4 supply stripes to M9 over
+each macro. M3 to M7 carry no straps, only the stacks, which take
 about two tracks of each vertical layer per strap.
 
 The block is fed straight from the chip's bumps, so the whole 3% static drop
@@ -375,25 +377,30 @@ mA, an average of 1.46 W/mm2.
 
 The bumps stand in a staggered array. Each rail has bumps on a 50 um square
 grid, and the VSS grid is offset from the VDD grid by 25 um in x and y, so
-the nearest bumps are 35.4 um apart. Each bump has a 16 x 16 um pad. The M9
-straps are placed so that every pad centre lies on a strap of its own net.
-The feed points given to sign-off are, for each pad, eight points on M9 along
-that strap, 2 um apart and spanning 14 um under the pad. With the present
-core:
+the nearest bumps are 35.4 um apart. The VDD array is centred on the core,
+and every bump whose centre lies over the core feeds the block. Each bump has
+a 16 x 16 um pad. The M9 straps of the grid as built (1.2 um wide, 6.48 um
+pitch per net) do not follow the bump grid, so a pad centre falls between
+straps and the pad covers two or three straps of its own net. The feed points
+given to sign-off are eight points on M9 along each of those straps, 2 um
+apart and spanning 14 um, centred on the pad. The outer VDD rows overhang the
+core edge by about 1 um, and their points are moved inward to stay on the
+straps. With the present core of 328.158 x 163.89 um:
 
-===  ======================================================  =====  ===========
-net  bump centres (um, core origin)                          bumps  feed points
-===  ======================================================  =====  ===========
-VDD  x = 15.6 + 50i (i = 0 to 6), y = 8 + 50j (j = 0 to 3)   28     224
-VSS  x = 40.6 + 50i (i = 0 to 5), y = 33 + 50j (j = 0 to 2)  18     144
-===  ======================================================  =====  ===========
+===  ============================================================  =====  ======  ===========
+net  bump centres (um, core origin)                                bumps  straps  feed points
+===  ============================================================  =====  ======  ===========
+VDD  x = 14.079 + 50i (i = 0 to 6), y = 6.945 + 50j (j = 0 to 3)   28     64      512
+VSS  x = 39.079 + 50i (i = 0 to 5), y = 31.945 + 50j (j = 0 to 2)  18     42      336
+===  ============================================================  =====  ======  ===========
 
-The floorplan script recomputes these from the frozen outline, and the chip
-must place the block on the same array.
+The feed points are generated from the M9 wiring of the layout's DEF by
+``make supply-sources``, and the chip must place the block on the same array.
 
 We estimated the drop on a sheet model of the M8 and M9 mesh, at the 0.4 ohm
 per square that sign-off uses on both layers (0.4 / 0.16 = 2.5 ohm per square
-for one net at 16% coverage). The macro row draws 1.62 W/mm2 and the band 1.29
+for one net at 16% coverage; the built M9 covers 18.5% for each net, so the
+estimate is slightly pessimistic). The macro row draws 1.62 W/mm2 and the band 1.29
 W/mm2. Below the mesh a stack feeds 10 um of rail (11 uA through 81 ohm), and
 the rail between stacks drops by j r L x L / 8 (j = 1.1 uA per um, r = 28
 ohm per um for M1 and M2 in parallel, L = 10 um).
@@ -407,8 +414,8 @@ followpins between stacks  0.4 mV         0.4 mV
 total                      4.6 mV (0.7%)  9.3 mV (1.3%)
 =========================  =============  ============================================
 
-VSS has fewer bumps inside the outline and stands 33 um in from the north and
-south edges and 41 um from the west and east, which makes it the worse rail. Both stay well within 3%. Cell
+VSS has fewer bumps inside the outline and stands 32 um in from the north and
+south edges and 39 um from the west and east, which makes it the worse rail. Both stay well within 3%. Cell
 power could double before VSS reached 2%.
 
 Vt policy

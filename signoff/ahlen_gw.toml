@@ -1,4 +1,4 @@
-include = "signoff/ahlen_gw.limits.toml"
+include = ["signoff/ahlen_gw.limits.toml", "signoff/ahlen_gw_supply.toml"]
 design = "design.json"
 
 [files]
