@@ -1,9 +1,13 @@
 include = ["signoff/ahlen_gw.limits.toml", "signoff/ahlen_gw_supply.toml"]
 design = "design.json"
 
+# -D layout=8_cts judges an earlier stage's database while working.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/synth/ahlen_gw.v"
-def = "build/layout/final.def"
+def = "build/layout/$layout.def"
 gds = "build/layout/final.gds"
 
 [[macro]]
@@ -99,3 +103,8 @@ name = "expected_stream"
 build = "python3 tests/faults/damage.py flip tests/cases/onebeat.exp.hex"
 command = "python3 -m pytest -q tests/test_model.py"
 says = "FAILED tests/test_model.py::test_committed_cases_match_model"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tuser[2]", "s_axis_tuser[3]", "s_axis_tuser[4]", "s_axis_tuser[5]", "s_axis_tuser[6]", "s_axis_tuser[7]"]
+reason = "ingress TUSER bits 7:2 are reserved and ignored, as the interface specification states"
