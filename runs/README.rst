@@ -38,3 +38,23 @@ the cause and what followed.
      - not run
      - 53,757 (328.00 x 163.89)
      - 2026-12-22_trial_netlist.rst
+   * - handshake margin at the ECO's budgets
+     - 13e2fe1
+     - placement repair
+     - +94.8 at the design budgets (-235.1 before repair)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 53,757
+     - 2026-12-22_handshake_margin.rst
+   * - clock tree and first global route
+     - e4300e7 (hold rerun at 13e2fe1)
+     - global route, stopped on overflow
+     - +103.4 after the tree
+     - 0
+     - +18.8 SS, +6.2 FF
+     - 393 tracks, 377 on M6 over the lookup banks
+     - not run
+     - 53,757
+     - 2026-12-22_clock_tree_global_route.rst

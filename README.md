@@ -19,27 +19,31 @@ ingress pins on the west edge and egress pins on the east edge.
 ## Status
 
 The block is **not signed off**. The trial netlist has been taken through
-placement; the clock tree, routing, GDS and the whole sign-off run are open.
-Unless a row says otherwise, figures come from commit 5581f26.
+placement and the clock tree; global route still overflows (393 tracks, 377
+on M6 over the lookup banks), so detailed routing, GDS and the whole
+sign-off run are open. The RTL is not frozen yet. Figures come from the
+commit named in each row; the bench rows hold at 019d180 too.
 
-| target (the specification's) | measured | run |
+| target (the specification's) | measured | commit, run |
 | --- | --- | --- |
-| throughput at least 500 Mpps (`bench_mpps`) | 500 | bench, workload run |
-| latency at most 15 cycles (`bench_latency_cycles`) | 14 | bench, workload run |
-| bench, coverage, mutants | all runs pass; lines 100%, branches 267 of 268; mutants 28 of 30 and 20 of 20 | `make bench` |
-| placed WNS at SS, functional mode, no worse than -50 ps | +120.4 ps, TNS 0 (ideal clocks) | runs/2026-12-22_trial_netlist.rst |
-| handshake ports at the ECO budgets, 100 ps of slack | 117.8 ps worst (`s_axis_tvalid`) | runs/2026-12-22_trial_netlist.rst |
-| outline 2:1 at 52% utilization | core 328.00 x 163.89 um, 52.04% | runs/2026-12-22_trial_netlist.rst |
-| about 48,000 placed standard cells, NUM_CLASSES 3 to 5 | 39,012 at NUM_CLASSES = 4; the row does not fit at 5 | runs/2026-12-22_num_classes_5.rst |
-| SLVT at most 25% of cells | 0.3% (synthesized netlist) | `make check-cells` |
-| scan: 16 chains balanced within one flop | 16 chains of 756 and 757 flops | `make check-floorplan` |
-| equivalence of the placed netlist to the RTL | proved | `make equiv` |
-| constraints (early sign-off on the placed DEF) | lock, sdc, constrained, exceptions, taps pass | `make early` |
-| setup and hold at SS and FF after routing, IR drop at most 3%, DRC, LVS | not run yet | |
+| throughput at least 500 Mpps (`bench_mpps`) | 500 | 019d180, bench workload run |
+| latency at most 15 cycles (`bench_latency_cycles`) | 14 | 019d180, bench workload run |
+| bench, coverage, mutants | all 11 runs pass; lines 100%, branches 267 of 268; mutants 28 of 30 and 20 of 20 | e4300e7, `make bench` |
+| placed WNS at SS, functional mode, no worse than -50 ps | +120.4 ps, TNS 0 (ideal clocks) | 5581f26, runs/2026-12-22_trial_netlist.rst |
+| handshake ports at the ECO budgets, 100 ps of slack | 201.5 ps worst (`s_axis_tvalid`), after placement | 13e2fe1, runs/2026-12-22_handshake_margin.rst |
+| hold into the macros at FF after the clock tree | 16.5 ps worst (256x128 control pins), no miss | 13e2fe1, runs/2026-12-22_clock_tree_global_route.rst |
+| outline 2:1 at 52% utilization | core 328.00 x 163.89 um, 52.04% | 5581f26, runs/2026-12-22_trial_netlist.rst |
+| about 48,000 placed standard cells, NUM_CLASSES 3 to 5 | 39,012 at NUM_CLASSES = 4; the row does not fit at 5 | 5581f26, runs/2026-12-22_num_classes_5.rst |
+| SLVT at most 25% of cells | 0.3% (synthesized netlist) | 5581f26, `make check-cells` |
+| scan: 16 chains balanced within one flop | 16 chains of 756 and 757 flops | 5581f26, `make check-floorplan` |
+| equivalence, rtl match, structure, crossings, gate-level bench | pass on the database after the clock tree | 13e2fe1, `signoff run -D layout=8_cts --only ...` |
+| constraints (early sign-off on the placed DEF) | lock, sdc, constrained, exceptions, taps pass | 13e2fe1, `make early` |
+| global route with no overflow | 393 tracks of overflow (open) | e4300e7, runs/2026-12-22_clock_tree_global_route.rst |
+| setup and hold after routing, IR drop at most 3%, DRC, LVS | not run yet | |
 
 Open items stand in `signoff/pending`. The locked limits give a planned size
 of 96,000 cells, twice the requirements' 48,000; the own cell check holds the
-synthesized netlist to 1.5 x 48,000 and the item is listed there.
+synthesized netlist to 1.5 x 48,000, and the item is listed there.
 
 ## Building and testing
 
@@ -49,8 +53,10 @@ sign-off, the four-state run, synthesis, the flow through global placement
 with its checks, equivalence of the placed netlist to the RTL, and the early
 sign-off run on the placed DEF. It takes about 10 minutes on four threads.
 
-Other targets: `make place` (through placement repair), `make picture`,
-`make congestion`, `make eco-ports`, `make scan-shift`, `make check-cells`.
+Other targets: `make place` (through placement repair), `make cts`, `make route`
+(stops at global route for now), `make picture`, `make congestion`,
+`make eco-ports`, `make scan-shift`, `make check-cells`, `make handoff`,
+`make supply-sources`.
 Stages rerun when the content of their inputs changes. Build results go to
 `build/`.
 
@@ -68,7 +74,7 @@ and equivalence tools. Those four are named only in `tools/`, whose
 | `rtl/` | one module per file |
 | `model/`, `tests/` | the Python reference model, the case generator and the generated cases |
 | `tb/` | the top-level testbench, the four-state and scan-shift benches, the SRAM models |
-| `constraints/` | SDC by mode, and the ECO port-budget check |
+| `constraints/` | SDC by mode; the functional one also holds the ECO's and the flow's budget sets |
 | `flow/` | one Tcl script per layout stage and `stages.mk` |
 | `scripts/` | own checks (floorplan, cells, scan shift, four-state run, port slack) |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
