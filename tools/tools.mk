@@ -8,8 +8,11 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = ASAP7_LIB_DIR=$(ASAP7_LIB_DIR) gatesyn $(SYNTH_SCRIPT)
 
 # PLACE AND ROUTE
-# $(PNR_RUN) SCRIPT runs an OpenROAD Tcl script and exits.
-PNR_RUN = laypnr -threads $(THREADS) -exit
+# $(PNR_RUN) SCRIPT runs an OpenROAD Tcl script and exits. The layout runs
+# at one fixed thread count, since the placer and router repeat a result
+# exactly only at the same count; THREADS sets the other tools alone.
+LAYOUT_THREADS := 4
+PNR_RUN = laypnr -threads $(LAYOUT_THREADS) -exit
 
 # The tree builder trades skew for timing unless it is bounded, which moved
 # port registers and macro clocks out of their windows.
