@@ -325,7 +325,7 @@ proc report_channel_demand {stage guide_file marker_file} {
 
   set markers 0
   set inside 0
-  set marker_lines [open $marker_file]
+  set marker_lines [open [expr {[file exists $marker_file] ? $marker_file : "/dev/null"}]]
   while {[gets $marker_lines line] >= 0} {
     if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $line -> x1 y1 x2 y2]} {
       continue
@@ -384,10 +384,14 @@ proc route_overflow {route_log} {
 }
 
 # The router's marker file has one marker for each gcell edge over its
-# adjusted capacity, with the excess as its congestion.
+# adjusted capacity, with the excess as its congestion. A route without
+# overflow writes no file.
 proc marker_overflow {marker_file} {
   set markers 0
   set overflow 0
+  if {![file exists $marker_file]} {
+    return [list 0 0]
+  }
   set lines [open $marker_file]
   while {[gets $lines line] >= 0} {
     if {[regexp {congestion:(\d+)} $line -> excess]} {

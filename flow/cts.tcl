@@ -119,6 +119,18 @@ proc nearest_point {x y points} {
   return [list {*}$best [um $best_distance]]
 }
 
+# Elmore delay in ps of the wire from the tap to the pins, cut into equal
+# parts by the drivers spread along it. A single stage drives the macro's
+# clock pin at the far end of the whole wire, which costs far more than a
+# driver's input there.
+proc chain_wire_delay {distance stages} {
+  lassign $::clock_wire_rc resistance capacitance
+  set parts [expr {max(1, $stages - 1)}]
+  set length [expr {$distance / $parts}]
+  set load [expr {$stages == 1 ? $::macro_clock_pin_load : $::driver_input_load}]
+  return [expr {$parts * $resistance * $length * ($capacitance * $length / 2 + $load)}]
+}
+
 # Candidate taps and driver stages for a pin, best first by a plain model of
 # stage and wire delay at the fast corner. The timer has the last word.
 proc rank_taps {x y wanted} {
@@ -129,17 +141,33 @@ proc rank_taps {x y wanted} {
       continue
     }
     for {set stages 1} {$stages <= $::driver_stages_max} {incr stages} {
-      set arrival [expr {[lindex $entry 0] + $::wire_delay * $distance + $stages * $::stage_delay}]
+      set arrival [expr {[lindex $entry 0] + [chain_wire_delay $distance $stages] + $stages * $::stage_delay}]
       lappend ranked [list [expr {abs($arrival - $wanted) + 0.05 * $distance + $stages}] $net $stages]
     }
   }
   return [lmap entry [lsort -real -index 0 $ranked] {lrange $entry 1 2}]
 }
 
+# A point on the wire from the pins to the tap, which runs along the pins'
+# column first and then along the tap's row, at a share of its length from
+# the pins.
+proc point_along {pin_point tap_point share} {
+  lassign $pin_point px py
+  lassign $tap_point tx ty
+  set column [expr {abs($ty - $py)}]
+  set distance [expr {$share * ($column + abs($tx - $px))}]
+  if {$distance <= $column} {
+    return [list $px [expr {$py + ($ty > $py ? $distance : -$distance)}]]
+  }
+  set distance [expr {$distance - $column}]
+  return [list [expr {$px + ($tx > $px ? $distance : -$distance)}] $ty]
+}
+
 # Hangs the pins on the tap behind a chain of drivers and returns the chain
 # from the tap down. The first driver stands at the tap's cell nearest to the
-# pins, so that the tap sees one input pin on a short stub, and the others
-# beside the macro's pins.
+# pins, so that the tap sees one input pin on a short stub, and the last
+# beside the macro's pins. Drivers between them are spread along the wire,
+# which is long where the clock pin lies at the far end of a table macro.
 proc build_chain {iterms tap stages x y} {
   foreach iterm $iterms {
     $iterm connect $tap
@@ -154,7 +182,8 @@ proc build_chain {iterms tap stages x y} {
   set loads $iterms
   set chain {}
   for {set k 0} {$k < $stages} {incr k} {
-    set location [expr {$k == $stages - 1 ? $tap_point : $pin_point}]
+    set share [expr {$stages > 1 ? double($k) / ($stages - 1) : 1.0}]
+    set location [point_along $pin_point $tap_point $share]
     set cell [expr {$k == 0 ? $::macro_clock_driver : $::macro_clock_delay}]
     insert_buffer -buffer_cell $cell -load_pins [lmap iterm $loads {sta_pin $iterm}] \
       -location $location -buffer_name macro_clock_driver -net_name macro_clock
@@ -251,21 +280,24 @@ for {set pass 0} {$pass < 4} {incr pass} {
     dict incr tap_users $tap
     estimate_parasitics -placement
 
-    # A near miss is trimmed by the size of the driver at the pins.
+    # A near miss is trimmed by the size of each driver in turn, from the pins
+    # to the tap. The stage count alone moves the arrival in steps of 20 to
+    # 25 ps where the wire up to a table macro's clock pin is long.
     if {$best_miss > $advance_tolerance} {
-      set driver [lindex $chain end]
-      set best_cell [[$driver getMaster] getName]
-      foreach cell $macro_clock_trims {
-        $driver swapMaster [[ord::get_db] findMaster $cell]
-        estimate_parasitics -placement
-        set miss [expr {abs([macro_advance $iterms] - $advance_wanted)}]
-        if {$miss < $best_miss} {
-          set best_miss $miss
-          set best_cell $cell
+      foreach driver [lreverse $chain] {
+        set best_cell [[$driver getMaster] getName]
+        foreach cell $macro_clock_trims {
+          $driver swapMaster [[ord::get_db] findMaster $cell]
+          estimate_parasitics -placement
+          set miss [expr {abs([macro_advance $iterms] - $advance_wanted)}]
+          if {$miss < $best_miss} {
+            set best_miss $miss
+            set best_cell $cell
+          }
         }
+        $driver swapMaster [[ord::get_db] findMaster $best_cell]
+        estimate_parasitics -placement
       }
-      $driver swapMaster [[ord::get_db] findMaster $best_cell]
-      estimate_parasitics -placement
     }
     puts [format "pass %d %-36s tap %-22s %d stages, %6.1f ps early" $pass [$inst getName] [$tap getName] \
       $stages [macro_advance $iterms]]

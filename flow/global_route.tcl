@@ -13,6 +13,9 @@ dict for {layer adjustment} $route_adjustments {
 }
 
 # GLOBAL ROUTE
+# A marker file of an earlier run would stand for this one, since the router
+# writes none for a route without overflow.
+file delete -force $marker_file
 tee -quiet -variable route_log [list global_route -guide_file $guide_file \
   -congestion_report_file $marker_file -allow_congestion -verbose]
 puts $route_log
@@ -20,7 +23,7 @@ report_to $stage [list puts "global route"]
 report_route_table $stage $route_log
 set overflow [route_overflow $route_log]
 lassign [marker_overflow $marker_file] markers marked
-report_to $stage [list puts "$markers gcell edges over capacity by $marked tracks"]
+report_to $stage [list puts "marker file: $markers gcell edges over capacity by $marked tracks"]
 
 # CONGESTION
 # The table channels, the pass-through bus across the table row and across
@@ -76,9 +79,25 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_delay_cells
 detailed_placement
 check_legal $stage
-global_route -end_incremental -congestion_report_file $marker_file -allow_congestion
-lassign [marker_overflow $marker_file] markers overflow
-report_to $stage [list puts "after repair: $markers gcell edges over capacity by $overflow tracks"]
+global_route -end_incremental -allow_congestion
+
+# The update reroutes only the nets around the new cells and prints no table
+# by layer, so the repaired design is routed again in whole and judged as
+# the first route was. That takes seconds at this size.
+file delete -force $marker_file
+tee -quiet -variable route_log [list global_route -guide_file $guide_file \
+  -congestion_report_file $marker_file -allow_congestion -verbose]
+set overflow [route_overflow $route_log]
+lassign [marker_overflow $marker_file] markers marked
+report_to $stage [list puts "after repair"]
+report_route_table $stage $route_log
+# With no overflow of its own, the router may still write the markers of the
+# incremental update (GRT-1279), which the full route has cleared.
+if {[string match *GRT-1279* $route_log]} {
+  report_to $stage [list puts "marker file: holds $markers markers of the incremental update only, not of this route"]
+} else {
+  report_to $stage [list puts "marker file: $markers gcell edges over capacity by $marked tracks"]
+}
 if {$overflow > 0} {
   stage_error "global route overflows by $overflow tracks after repair, listed in [file tail $marker_file]"
 }

@@ -35,8 +35,11 @@ set core_margin 1.08
 set place_site asap7sc7p5t
 set table_channel 11.5             ;# between the two macros of a face-to-face pair
 set table_pair_gap 0.2             ;# back to back, and clear of the M4 spacing of the obstructions
-set table_orient_west R180         ;# pins face east
-set table_orient_east MX           ;# pins face west
+# The table macros keep their read data in the south, next to the datapath
+# band, and their address and clock pins in the north. The read words then
+# leave each channel downwards instead of crowding M6 over the row.
+set table_orient_west MY           ;# pins face east
+set table_orient_east R0           ;# pins face west
 set fifo_channel 10.0
 set fifo_pair_gap 0.2
 set fifo_orient_west MY
@@ -67,6 +70,7 @@ set stack_columns 2                ;# narrow stacks leave M3 to M7 free under th
 set scan_chain_count 16
 set scan_exclude {*reset_sync*}
 set place_density 0.45
+set mouth_strip 6.0                ;# um below the lookup row kept free of cells
 
 # ROUTING LAYERS
 set signal_layers M2-M7
@@ -80,17 +84,20 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tree_options [setting_from_env CTS_ARGS {}]
-set macro_clock_driver BUFx12_ASAP7_75t_L   ;# drives the macro's clock pins, 25 fF each
+set macro_clock_driver BUFx12_ASAP7_75t_L   ;# drives the macro's clock pins
 set macro_clock_delay BUFx4_ASAP7_75t_L
-set macro_clock_trims {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set macro_clock_trims {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set macro_clock_advance {30 40}     ;# ps ahead of the registers' mean arrival, fast corner
 set advance_tolerance 3.0          ;# ps from the window's middle that ends the search
-set tap_reach 100.0                ;# um from a macro's clock pin to the tap's nearest cell
-set tap_users_max 4
+set tap_reach 250.0                ;# um from a clock pin to the tap's nearest cell, so that the row's ends reach the tree's upper levels
+set tap_users_max 8                ;# each user adds one buffer input to the tap
 set candidates_max 16              ;# chains built and timed for each macro
 set driver_stages_max 4
 set stage_delay 18.0               ;# ps a driver stage at the fast corner, to rank taps
-set wire_delay 0.15                ;# ps per um from the tap, to rank taps
+set clock_wire_rc {0.0193 0.172}   ;# kohm and fF per um on the clock wire layer, to rank taps
+set macro_clock_pin_load 25.0      ;# fF of a macro's clock pin
+set driver_input_load 2.0          ;# fF, about that of the chain's buffers
 set port_skew_limit 30             ;# ps from the mean arrival, registers on port paths
 set setup_margin 10
 set hold_margin 5
@@ -100,7 +107,11 @@ set hold_delay_cells {HB*xp67_ASAP7_75t_*}   ;# the kit's delay cells, for hold 
 # Share of each layer's tracks that global routing leaves to detailed
 # routing. M2 and M3 reach the cell pins. M5 to M7 cross the table row,
 # where they carry long straight wires and no pins, so they keep less.
-set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+# M6 keeps none. A gcell holds ten M6 tracks, so a tenth held back is a
+# whole track, and M6 carries the read words along the south edge of the
+# lookup row and every horizontal wire across the delay FIFO row, whose
+# macros block M1 to M4.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.10 M6 0.0 M7 0.10}
 
 # DETAILED ROUTE
 # One set of fill cells for each Vt, since their implants differ.

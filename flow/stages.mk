@@ -2,7 +2,7 @@ OPENROAD ?= openroad
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
 # Options of the router's own for the clock tree, such as its skew bound.
 CTS_ARGS ?=
-LAYOUT_ENV = $(FLOW_BUDGETS) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) THREADS=$(THREADS) CTS_ARGS='$(CTS_ARGS)'
+LAYOUT_ENV = $(FLOW_BUDGETS) LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) THREADS=$(LAYOUT_THREADS) CTS_ARGS='$(CTS_ARGS)'
 # The kit ships no layout for its fake macros.
 GDS_ALLOW_EMPTY ?= fake.*
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

@@ -62,6 +62,7 @@ def read_lef_masters(platform):
         raise InputError(f"no LEF files under {platform}/lef")
     for path in files:
         name = None
+        pin = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -69,11 +70,17 @@ def read_lef_masters(platform):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"class": "", "size": None}
+                    masters[name] = {"class": "", "size": None, "pins": {}}
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and words[0] == "RECT" and pin not in masters[name]["pins"]:
+                    masters[name]["pins"][pin] = tuple(float(n) for n in words[1:5])
                 elif name and words[0] == "CLASS" and not masters[name]["class"]:
                     masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
                 elif name and words[0] == "SIZE":
                     masters[name]["size"] = (float(words[1]), float(words[3]))
+                elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
     return masters
@@ -219,6 +226,22 @@ def box_of(component, masters):
     return (x, y, x + width, y + height)
 
 
+# Centre of a pin's first shape in the layout, for a macro placed with its
+# lower left corner at the component's origin.
+def placed_pin(component, master, pin):
+    width, height = master["size"]
+    x1, y1, x2, y2 = master["pins"][pin]
+    x, y = (x1 + x2) / 2, (y1 + y2) / 2
+    orient = component["orient"]
+    if orient in ("MY", "R180"):
+        x = width - x
+    if orient in ("MX", "R180"):
+        y = height - y
+    if orient not in ("R0", "MY", "MX", "R180"):
+        raise InputError(f"orientation {orient} is not handled for the pins of {component['master']}")
+    return component["origin"][0] + x, component["origin"][1] + y
+
+
 def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
@@ -319,6 +342,7 @@ def check_macros(check, settings, placed, masters, core):
     check.expect(core[3] - top <= 0.5, f"table row ends {core[3] - top:.3f} um below the core's north edge")
     ordered = pair_up(table, setting(settings, "table_orient_west"), setting(settings, "table_orient_east"),
                       CHANNEL_RANGE, "table row", check)
+    check_table_pins(check, placed, masters[table_master], ordered)
     sid_pattern = setting(settings, "sid_banks")
     vni_pattern = setting(settings, "vni_banks")
     lookup = [name for name, _, _ in ordered if not fnmatch.fnmatchcase(name, sid_pattern)]
@@ -372,6 +396,26 @@ def check_macros(check, settings, placed, masters, core):
             if overlaps(row, keepout):
                 check.expect(False, f"row at ({x:.3f}, {y:.3f}) enters the keep-out of {macro}")
     return row_west, row_east, row_bottom
+
+
+# Each pair faces its channel. Each table macro keeps its read data in the
+# south, toward the datapath band, and its address and clock pins above it.
+def check_table_pins(check, placed, master, ordered):
+    read_pins = [pin for pin in master["pins"] if pin.startswith("rd_out[")]
+    upper_pins = [pin for pin in master["pins"] if pin.startswith("addr_in[") or pin == "clk"]
+    if not read_pins or not upper_pins:
+        raise InputError("the table macro's LEF has no read data, address or clock pins")
+    for index, (name, box, _) in enumerate(ordered):
+        component = placed["components"][name]
+        reads = [placed_pin(component, master, pin) for pin in read_pins]
+        uppers = [placed_pin(component, master, pin) for pin in upper_pins]
+        read_top = max(y for _, y in reads)
+        check.expect(read_top < (box[1] + box[3]) / 2 and read_top < min(y for _, y in uppers),
+                     f"{name}: read data pins reach {read_top - box[1]:.1f} um above its south edge, "
+                     f"so they do not face the datapath band")
+        channel_edge = box[2] if index % 2 == 0 else box[0]
+        check.expect(all(abs(x - channel_edge) < 0.5 for x, _ in reads + uppers),
+                     f"{name}: pins do not face its pair's channel")
 
 
 def check_pins(check, placed, row):
