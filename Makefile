@@ -24,7 +24,7 @@ TIMING_DIR := build/timing
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv equiv-synth early early-synth bench eco-ports ci FORCE
+.PHONY: all synth equiv equiv-synth early early-synth bench eco-ports eco-ports-routed ci FORCE
 FORCE:
 
 all: synth
@@ -112,6 +112,19 @@ $(TIMING_DIR)/eco_ports.rpt: $(TIMING_DIR)/eco_ports.sha256
 	  || { tail -20 $(TIMING_DIR)/eco_ports.log; exit 1; }
 
 eco-ports: $(TIMING_DIR)/eco_ports.rpt
+	$(PYTHON) scripts/check_port_slack.py $< --min-slack 100
+
+# The same margin on the routed database, on its extracted wires and built
+# clock tree.
+$(TIMING_DIR)/eco_ports_routed.sha256: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef FORCE
+	$(call input_stamp,$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(FUNC_SDC) scripts/report_port_paths.tcl,$(PNR_RUN))
+
+$(TIMING_DIR)/eco_ports_routed.rpt: $(TIMING_DIR)/eco_ports_routed.sha256
+	STREAM_BUDGETS=eco TIMING_DEF=$(LAYOUT_DIR)/final.def TIMING_SPEF=$(LAYOUT_DIR)/final.spef TIMING_SDC=$(FUNC_SDC) \
+	  TIMING_REPORT=$@ $(PNR_RUN) scripts/report_port_paths.tcl > $(TIMING_DIR)/eco_ports_routed.log 2>&1 \
+	  || { tail -20 $(TIMING_DIR)/eco_ports_routed.log; exit 1; }
+
+eco-ports-routed: $(TIMING_DIR)/eco_ports_routed.rpt
 	$(PYTHON) scripts/check_port_slack.py $< --min-slack 100
 
 # CONTINUOUS INTEGRATION

@@ -16,10 +16,21 @@ read_liberty $platform_dir/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
 
 # DESIGN
+# A placed DEF is timed with ideal clocks on estimated wires. A routed one,
+# given with TIMING_SPEF, is timed on its extracted wires through its built
+# tree, and the constraints are read after the parasitics, so that the port
+# budgets count from the registers' mean clock arrival as at sign-off.
 read_def $::env(TIMING_DEF)
-read_sdc $::env(TIMING_SDC)
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+  read_spef $::env(TIMING_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(TIMING_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(TIMING_SDC)
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # SLACK BY PORT
 # One "slack PORT from|to PS" line a port for the check script, then the
