@@ -178,6 +178,22 @@ The core is therefore 331.3 x 165.6 um, rounded to the site grid by the
 floorplan script. The outline is set from the trial netlist and frozen at RTL
 freeze. A cell area of 10,000 um2 would give 348.3 x 174.1 um.
 
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 447bc85: the first full pass to GDS and the first
+whole sign-off run called for no RTL change (their misses are in the supply
+grid and in repair on the routed database). From here an RTL change needs a
+reason from a report, a review or a failing test, given in its commit. The
+outline that the 52% starting utilization gave, measured on the layout of
+commit fddf28f:
+
+.. code-block:: text
+
+   die    330.357 x 166.259 um   die_area_um2  54,925
+   core   328.158 x 163.890 um   core_area_um2 53,782
+   starting utilization 52.07%, 55% after routing
+
 .. code-block:: text
 
     north   pt_in (middle half)                              clk rst scan
@@ -191,9 +207,13 @@ freeze. A cell area of 10,000 um2 would give 348.3 x 174.1 um.
     south   pt_out (base: west half)         (ECO: east half, kept free)
 
 The fourteen 256x128 macros stand in one row along the north edge, starting at
-the west edge of the core. They form face-to-face pairs (R180 and MX), so each
-channel serves two macros, and the flip brings their address and clock pins to
-the channel's south end next to the datapath band. The VNI pair sits in the
+the west edge of the core. They form face-to-face pairs (MY west of the channel, R0 east of it), so
+each channel serves two macros. In these orientations each macro's read-data
+pins lie in its south part, next to the datapath band, and its address and
+clock pins above them. The first global route, with R180 and MX, had the read
+data at the top of the row and overflowed by 393 tracks on M6 over the lookup
+banks; with MY and R0 it had none (runs records of the clock tree and first
+global route, and of the first full pass). The VNI pair sits in the
 middle of the five lookup pairs so that its broadcast reaches both ends, and
 the two SID pairs stand east of them above the encapsulator. A pair with its
 channel is 2 x 16.72 + 11 = 44.44 um wide.

@@ -58,3 +58,23 @@ the cause and what followed.
      - not run
      - 53,757
      - 2026-12-22_clock_tree_global_route.rst
+   * - first full pass to GDS
+     - fddf28f
+     - detailed route, fill, GDS
+     - +48.4 (extracted wires, propagated clocks)
+     - 0
+     - +20.4 SS, +6.6 FF
+     - 0
+     - 0 (router and route check)
+     - 53,782 (328.16 x 163.89)
+     - 2026-12-22_first_full_pass.rst
+   * - first whole sign-off run
+     - fddf28f
+     - sign-off, FAIL on ir and electrical
+     - +74.8 (worst of both modes, all corners)
+     - 0
+     - +6.1
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-22_signoff_first.rst
