@@ -41,6 +41,10 @@ endef
 
 include tools/tools.mk
 
+# The layout and timing scripts find the kit under FLOW_HOME, also when the
+# environment does not set it.
+export FLOW_HOME
+
 # SYNTHESIS
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call input_stamp,design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),$(FLOW_BUDGETS) $(SYNTH_RUN))
