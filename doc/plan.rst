@@ -194,6 +194,13 @@ commit fddf28f:
    core   328.158 x 163.890 um   core_area_um2 53,782
    starting utilization 52.07%, 55% after routing
 
+From then on the floorplan takes these as given (``die_area`` and
+``core_area`` in flow/settings.tcl: die (0, 0) to (330.357, 166.259), core
+(1.080, 1.080) to (329.238, 164.970)), so that a netlist change cannot move
+the outline, and ``make check-floorplan`` fails when the floorplan or the
+placed layout differs from them by more than one database unit. The
+specification's die-area goal holds the die to 54,900 to 54,930 um2.
+
 .. code-block:: text
 
     north   pt_in (middle half)                              clk rst scan

@@ -13,8 +13,9 @@ check_constraints $stage
 set block [ord::get_db_block]
 
 # OUTLINE
-# Scan replacement follows the floorplan, so the utilization given here is
-# scaled down by the area that the scan twins will add.
+# The die and core are the frozen outline of the settings. The cell and scan
+# areas only go into the report: scan replacement follows the floorplan, so
+# the starting utilization counts the area that the scan twins will add.
 set cell_area 0.0
 set scan_area 0.0
 foreach inst [$block getInsts] {
@@ -28,9 +29,7 @@ foreach inst [scan_candidates] {
   }
   set scan_area [expr {$scan_area + [$twin getArea] - [$master getArea]}]
 }
-set utilization [expr {$core_utilization * $cell_area / ($cell_area + $scan_area)}]
-initialize_floorplan -utilization $utilization -aspect_ratio $core_aspect \
-  -core_space $core_margin -site $place_site
+initialize_floorplan -die_area $die_area -core_area $core_area -site $place_site
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

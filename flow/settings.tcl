@@ -29,7 +29,13 @@ set vni_banks *vni_bank*
 set prefix_banks *prefix_bank*
 set sid_banks *sid_bank*
 set fifo_banks *fifo_bank*
-set core_utilization 52
+# The outline is frozen (doc/plan.rst, "RTL freeze and outline"): the die and
+# core are given, not derived from a utilization, so that a netlist change
+# cannot move them. The 52% starting utilization and the 2:1 aspect of the
+# specification gave these figures at commit fddf28f.
+set die_area {0 0 330.357 166.259}
+set core_area {1.080 1.080 329.238 164.970}
+set core_utilization 52            ;# the specification's starting figure, checked, not applied
 set core_aspect 0.5                ;# height over width, long side west to east
 set core_margin 1.08
 set place_site asap7sc7p5t

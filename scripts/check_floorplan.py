@@ -11,6 +11,7 @@ DEF_ORIENT = {"N": "R0", "S": "R180", "FS": "MX", "FN": "MY",
 CHANNEL_RANGE = (10.0, 12.0)
 UTILIZATION_TOLERANCE = 0.5
 ASPECT_TOLERANCE = 0.01
+OUTLINE_TOLERANCE = 0.001          # um: one database unit
 SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 POWER_LAYERS = {"M8", "M9"}
 RAIL_LAYERS = {"M1", "M2"}
@@ -246,14 +247,30 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
-def check_outline(check, settings, floorplan, masters):
-    die = floorplan["die"]
-    rows = floorplan["rows"]
+def die_and_core(design, label):
+    rows = design["rows"]
     if not rows:
-        raise InputError("the floorplan has no rows")
+        raise InputError(f"the {label} DEF has no rows")
     row_height = masters_row_height(rows)
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[0] + r[3] * r[4] for r in rows), max(r[1] for r in rows) + row_height)
+    return design["die"], core
+
+
+def check_frozen_outline(check, settings, design, label):
+    """The die and the core of DESIGN equal the frozen outline of the settings."""
+    die, core = die_and_core(design, label)
+    for name, box in (("die_area", die), ("core_area", core)):
+        frozen = [float(v) for v in setting(settings, name, list)]
+        if len(frozen) != 4:
+            raise InputError(f"setting {name} has {len(frozen)} numbers, not 4")
+        same = all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(box, frozen))
+        check.expect(same, f"{label} {name.split('_')[0]} is ({' '.join(f'{v:.3f}' for v in box)}), "
+                           f"the frozen outline is ({' '.join(f'{v:.3f}' for v in frozen)})")
+
+
+def check_outline(check, settings, floorplan, masters):
+    die, core = die_and_core(floorplan, "floorplan")
     margin = setting(settings, "core_margin", float)
     margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
     check.expect(all(margin - 1e-3 <= m <= margin + 0.5 for m in margins),
@@ -529,6 +546,8 @@ def main():
         placed = read_def(args.placed)
         chains = read_chains(args.chains)
         core = check_outline(check, settings, floorplan, masters)
+        check_frozen_outline(check, settings, floorplan, "floorplan")
+        check_frozen_outline(check, settings, placed, "placed")
         row = check_macros(check, settings, placed, masters, core)
         if row is not None:
             check_pins(check, placed, row)

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 48000
 
 [limits]
 ir_drop_pct = 3
@@ -50,3 +50,8 @@ min = 500
 [[goal]]
 figure = "bench_latency_cycles"
 max = 15
+
+[[goal]]
+figure = "die_area_um2"
+min = 54900
+max = 54930

@@ -56,9 +56,10 @@ Figures come from the commit and run named in each row.
 | hand-off views | LEF, pin list, netlist, SDC, Liberty and SPEF for SS/TT/FF, GDS; the hand-off check passes | fddf28f, `make handoff` |
 | planted faults of the own checks | 6 of 6 caught | fddf28f, whole sign-off run |
 
-Open items stand in `signoff/pending`. The locked limits give a planned size
-of 96,000 cells, twice the requirements' 48,000; the own cell check holds the
-synthesized netlist to 1.5 x 48,000, and the item is listed there.
+Open items stand in `signoff/pending`. The locked limits give the planned
+size of 48,000 cells, and both sign-off's size check and the own cell check
+hold the synthesized netlist to 1.5 times that (72,000). The die area is held
+by a goal to the frozen outline, 54,900 to 54,930 um2.
 
 ## Building and testing
 
