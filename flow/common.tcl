@@ -113,6 +113,50 @@ proc check_supply {stage} {
   report_to $stage [list puts "supply pins connected, VDD and VSS grids whole"]
 }
 
+# Every switching port meets exactly one buffer: an input's net feeds one
+# buffer and nothing else, and an output's net is driven by one buffer and
+# feeds nothing inside. Hold repair may put a delay cell at an input in place
+# of that buffer, and an inverter from synthesis counts as well.
+proc port_buffer_faults {} {
+  set faults {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq $::clock_port} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0 && [$bterm getIoType] eq "INPUT"} {
+      continue
+    }
+    set cells [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}]
+    if {[llength $iterms] != 1 || ![regexp $::port_buffer_cells [lindex $cells 0]]} {
+      lappend faults "[$bterm getName] ([join [lsort -unique $cells] {, }])"
+    }
+  }
+  return $faults
+}
+
+proc check_port_buffers {stage} {
+  set faults [port_buffer_faults]
+  foreach fault [lrange $faults 0 19] {
+    puts "ERROR: port without its own buffer: $fault"
+  }
+  if {[llength $faults] > 0} {
+    stage_error "[llength $faults] ports without their own buffer"
+  }
+  report_to $stage [list puts "every switching port has its own buffer"]
+}
+
+# The functional constraints hold the test controls by case analysis, which
+# leaves their nets without slews, yet they switch in shift mode. Limits are
+# therefore repaired with the case lifted.
+proc repair_limits {args} {
+  set controls [get_ports $::test_control_ports]
+  unset_case_analysis $controls
+  repair_design {*}$args
+  set_case_analysis 0 $controls
+}
+
 proc load_stage {previous} {
   read_liberties
   read_db $::layout_dir/$previous.odb

@@ -63,7 +63,9 @@ foreach layer_name {M3 M5 M7} {
 }
 report_cut_usage $stage "over the lookup banks" M6 columns $lookup_west $table_bottom $lookup_east $table_top
 
-if {$overflow > 0} {
+# The first route only gives repair its wires, so a few tracks of overflow
+# are let through here. The route after repair must have none.
+if {$overflow > $first_route_overflow_limit} {
   stage_error "global route overflows by $overflow tracks, listed in [file tail $marker_file]"
 }
 
@@ -72,7 +74,7 @@ if {$overflow > 0} {
 # session of edits.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
@@ -103,6 +105,7 @@ if {$overflow > 0} {
 }
 check_supply $stage
 check_constraints $stage
+check_port_buffers $stage
 
 # ANTENNAS
 # Nets are repaired against the technology LEF's antenna rules, where it has

@@ -7,7 +7,7 @@ load_stage 5_detail_place
 # REPAIR AT THE SLOW CORNER
 # Hold waits for the clock tree.
 estimate_parasitics -placement
-repair_design
+repair_limits
 repair_timing -setup
 detailed_placement
 if {[catch {check_placement -verbose -report_file_name $layout_dir/$stage.placement} message]} {
@@ -15,6 +15,7 @@ if {[catch {check_placement -verbose -report_file_name $layout_dir/$stage.placem
 }
 check_supply $stage
 check_constraints $stage
+check_port_buffers $stage
 
 # REPORT
 estimate_parasitics -placement

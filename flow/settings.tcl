@@ -73,6 +73,10 @@ set strap_cut_pitch 0.114          ;# keeps V6 and V8 cuts apart in the stacks
 set stack_columns 2                ;# narrow stacks leave M3 to M7 free under the M9 straps
 
 # PLACEMENT
+set clock_port clk
+set test_control_ports {scan_en test_mode}
+set port_buffer BUFx2_ASAP7_75t_L
+set port_buffer_cells {^(BUF|HB|INV)}   ;# hold delay cells and inverters count as buffers
 set scan_chain_count 16
 set scan_exclude {*reset_sync*}
 set place_density 0.45
@@ -118,7 +122,16 @@ set hold_delay_cells {HB*xp67_ASAP7_75t_*}   ;# the kit's delay cells, for hold 
 # lookup row and every horizontal wire across the delay FIFO row, whose
 # macros block M1 to M4.
 set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.10 M6 0.0 M7 0.10}
+set first_route_overflow_limit 20   ;# tracks, before repair
 
 # DETAILED ROUTE
 # One set of fill cells for each Vt, since their implants differ.
 set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL}
+
+# REPAIR ON THE ROUTED DATABASE
+set clock_gate_cells ICG*
+set route_repair_rounds 2
+set routed_slew_margin 20          ;# percent of each slew limit
+set routed_cap_margin 20           ;# percent of each capacitance limit
+set routed_repair_args [setting_from_env ROUTE_REPAIR_ARGS {}]
+

@@ -107,12 +107,19 @@ $(LAYOUT_DIR)/9_global_route.odb $(LAYOUT_DIR)/9_global_route.def &: $(LAYOUT_DI
 
 global-route: $(LAYOUT_DIR)/9_global_route.odb
 
-# DETAILED ROUTE, FILL AND ROUTE CHECK
+# DETAILED ROUTE
 $(LAYOUT_DIR)/10_detail_route.sha256: $(LAYOUT_DIR)/9_global_route.odb FORCE
 	$(call input_stamp,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/detail_route.tcl,$(PNR_RUN))
 
-$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/10_detail_route.sha256
+$(LAYOUT_DIR)/10_detail_route.odb $(LAYOUT_DIR)/10_detail_route.def &: $(LAYOUT_DIR)/10_detail_route.sha256
 	$(call layout_stage,10_detail_route,flow/detail_route.tcl)
+
+# REPAIR ON EXTRACTED WIRES, FILL AND ROUTE CHECK
+$(LAYOUT_DIR)/11_route_repair.sha256: $(LAYOUT_DIR)/10_detail_route.odb FORCE
+	$(call input_stamp,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/route_repair.tcl,$(PNR_RUN))
+
+$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef &: $(LAYOUT_DIR)/11_route_repair.sha256
+	$(call layout_stage,11_route_repair,flow/route_repair.tcl)
 
 route: $(LAYOUT_DIR)/final.odb
 
