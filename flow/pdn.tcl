@@ -32,9 +32,20 @@ add_pdn_connect -grid core -layers [list $strap_layer_hor $strap_layer_ver] -cut
 
 # MACRO GRIDS
 # Every macro's M4 supply stripes reach the M9 straps over it through stacks.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $table_macro $fifo_macro] \
+# Over the lookup and SID banks, M8 straps join those M9 straps sideways, so
+# that a bank whose own straps meet no bump draws from its neighbours' instead
+# of through 84 um of M9. Each M8 strap runs midway between two of the
+# macro's M4 stripes, clear of the stacks of both nets.
+define_pdn_grid -name tables -voltage_domains CORE -macro -cells [list $table_macro] \
   -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers [list M4 $strap_layer_ver] -cut_pitch $strap_cut_pitch \
+add_pdn_stripe -grid tables -layer $strap_layer_hor -width $table_strap_width -pitch $table_strap_pitch \
+  -spacing [expr {$table_strap_pitch / 2 - $table_strap_width}] -offset $table_strap_offset -extend_to_boundary
+add_pdn_connect -grid tables -layers [list M4 $strap_layer_ver] -cut_pitch $strap_cut_pitch \
+  -max_columns $stack_columns
+add_pdn_connect -grid tables -layers [list $strap_layer_hor $strap_layer_ver] -cut_pitch $strap_cut_pitch
+define_pdn_grid -name fifos -voltage_domains CORE -macro -cells [list $fifo_macro] \
+  -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid fifos -layers [list M4 $strap_layer_ver] -cut_pitch $strap_cut_pitch \
   -max_columns $stack_columns
 
 pdngen

@@ -71,6 +71,14 @@ set strap_pitch_ver 6.48           ;# both nets cross every 64x64 macro and ever
 set strap_offset_ver 1.08
 set strap_cut_pitch 0.114          ;# keeps V6 and V8 cuts apart in the stacks
 set stack_columns 2                ;# narrow stacks leave M3 to M7 free under the M9 straps
+# M8 over the 256x128 banks, at the pitch of their M4 stripes (0.768 um per
+# net). The offset puts the ground strap at 0.616 um above the bank's origin,
+# midway between its supply stripe at 0.432 and ground stripe at 0.816; the
+# grid measures it from 0.048 um below the origin. Wider straps reach the
+# stacks and cut the banks off.
+set table_strap_width 0.096
+set table_strap_pitch 0.768
+set table_strap_offset 0.616
 
 # PLACEMENT
 set clock_port clk

@@ -16,6 +16,7 @@ SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 POWER_LAYERS = {"M8", "M9"}
 RAIL_LAYERS = {"M1", "M2"}
 STACK_PATCH = 2.0
+LINK_BUFFERS = ("BUF", "HB")
 
 
 class InputError(Exception):
@@ -488,6 +489,22 @@ def check_chains(check, settings, placed, chains):
     for net, terms in placed["nets"].items():
         for term in terms:
             net_of[term] = net
+
+    # Port buffers and hold cells may stand in a link, so a net reaches
+    # every net that buffers on it drive, and so on.
+    def reach(net):
+        nets = {net}
+        todo = [net]
+        while todo:
+            for name, pin in placed["nets"].get(todo.pop(), []):
+                master = placed["components"].get(name, {}).get("master", "")
+                if pin == "A" and master.startswith(LINK_BUFFERS):
+                    driven = net_of.get((name, "Y"))
+                    if driven is not None and driven not in nets:
+                        nets.add(driven)
+                        todo.append(driven)
+        return nets
+
     for chain in chains:
         k = chain["index"]
         check.expect(chain["in"] == f"scan_in[{k}]" and chain["out"] == f"scan_out[{k}]",
@@ -498,11 +515,11 @@ def check_chains(check, settings, placed, chains):
         previous = net_of.get(("PIN", chain["in"]))
         broken = None
         for flop in chain["flops"]:
-            if previous is None or net_of.get((flop, "SI")) != previous:
+            if previous is None or net_of.get((flop, "SI")) not in reach(previous):
                 broken = flop
                 break
             previous = net_of.get((flop, "QN"))
-        if broken is None and (previous is None or net_of.get(("PIN", chain["out"])) != previous):
+        if broken is None and (previous is None or net_of.get(("PIN", chain["out"])) not in reach(previous)):
             broken = chain["out"]
         check.expect(broken is None, f"chain {k} is not wired as listed at {broken}")
     print(f"scan: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops")

@@ -40,3 +40,4 @@ xcheck: $(CELL_MODELS)
 check-cells: $(NETLIST) $(LAYOUT_NETLIST)
 	$(PYTHON) scripts/check_cells.py $(NETLIST) --planned-cells $(PLANNED_CELLS) --out $(CHECKS_DIR)/cells_synth.rpt
 	$(PYTHON) scripts/check_cells.py $(LAYOUT_NETLIST) --out $(CHECKS_DIR)/cells_layout.rpt
+	$(PYTHON) scripts/count_buffers.py $(CHECK_DEF) --out $(CHECKS_DIR)/cells_by_step.rpt
