@@ -378,29 +378,34 @@ horizontal straps on M8 (0.12 um at 0.54 um), each midway between two rails.
 M8 cannot carry wide straps here, because a wide strap over a rail of the
 other net would cut that rail's stacks. Stacked vias join M9 to M2 wherever a
 strap crosses a rail of its net, and the macros' M4 supply stripes to M9 over
-each macro. M3 to M7 carry no straps, only the stacks, which take
-about two tracks of each vertical layer per strap.
+each macro. Over the 256x128 banks, where the core grid stops, M8 straps of
+0.096 um run at the banks' own stripe pitch (0.768 um per net), each midway
+between two stripes, and join every M9 strap that crosses a bank. M3 to M7
+carry no straps, only the stacks, which take about two tracks of each
+vertical layer per strap.
 
 The block is fed straight from the chip's bumps, so the whole 3% static drop
 per rail is its own. That is 21 mV at 0.70 V and 18.9 mV at 0.63 V.
 
-======================  ===================================================  ======
-load                    basis                                                power
-======================  ===================================================  ======
-14 macros 256x128       3 mW each (the specification's figure)               42 mW
-8 macros 64x64          1.5 mW each (the specification's figure)             12 mW
-clock network           11,000 sinks of 1.6 fF, 75% clocked, internal power  9 mW
-logic and flop outputs  48,000 nets of 2.5 fF at 0.2 toggles a cycle, x 2    12 mW
-pass-through bus        513 bits over 166 um, half of them toggling          2 mW
-leakage                 typical corner                                       0.2 mW
-total                   0.70 V, 1.0 GHz, rounded up                          80 mW
-======================  ===================================================  ======
+Loads
+~~~~~
 
-A clock sink is the 0.49 fF clock pin of an SDFH plus its share of tree wire
-and buffer input, and the factor of 2 on logic stands for the cells' internal
-power. The standard-cell part (about 23 mW) is our estimate, replaced by
-sign-off's power run on the routed netlist. At 80 mW each rail carries 114
-mA, an average of 1.46 W/mm2.
+The specification takes 3 mW per 256x128 macro and 1.5 mW per 64x64 macro
+for the IR analysis. Sign-off adds these figures to the power that the
+macros' Liberty views give on the workload, so it draws more:
+
+=======================  ==========================  =================  ======
+load                     basis                       sign-off's figure  each
+=======================  ==========================  =================  ======
+14 macros 256x128        Liberty 2.8 mW + 3.0 mW     5.83 mW            8.3 mA
+8 macros 64x64           Liberty 5.6 mW + 1.5 mW     7.07 mW            10.1 mA
+standard cells           sign-off's power run        about 21 mW
+total                                                159 mW             227 mA
+=======================  ==========================  =================  ======
+
+The figures are those of sign-off's power run on the layout of afd4012
+(runs/2026-12-22_port_buffers_routed_repair.rst). The standard cells draw
+0.4 mW per 1,000 cells, or 1 uA for about two cells.
 
 The bumps stand in a staggered array. Each rail has bumps on a 50 um square
 grid, and the VSS grid is offset from the VDD grid by 25 um in x and y, so
@@ -424,26 +429,40 @@ VSS  x = 39.079 + 50i (i = 0 to 5), y = 31.945 + 50j (j = 0 to 2)  18     42    
 The feed points are generated from the M9 wiring of the layout's DEF by
 ``make supply-sources``, and the chip must place the block on the same array.
 
-We estimated the drop on a sheet model of the M8 and M9 mesh, at the 0.4 ohm
-per square that sign-off uses on both layers (0.4 / 0.16 = 2.5 ohm per square
-for one net at 16% coverage; the built M9 covers 18.5% for each net, so the
-estimate is slightly pessimistic). The macro row draws 1.62 W/mm2 and the band 1.29
-W/mm2. Below the mesh a stack feeds 10 um of rail (11 uA through 81 ohm), and
-the rail between stacks drops by j r L x L / 8 (j = 1.1 uA per um, r = 28
-ohm per um for M1 and M2 in parallel, L = 10 um).
+Drop by path
+~~~~~~~~~~~~
 
-=========================  =============  ============================================
-term                       VDD            VSS
-=========================  =============  ============================================
-mesh, worst point          3.3 mV         8.0 mV (north-west corner, under the macros)
-stack from M9 to M2        0.9 mV         0.9 mV
-followpins between stacks  0.4 mV         0.4 mV
-total                      4.6 mV (0.7%)  9.3 mV (1.3%)
-=========================  =============  ============================================
+Sign-off uses 0.401 ohm per square on M8 and M9, 0.487 on M4, and 11.8, 8.2
+and 6.3 ohm per cut on V4 and V5, V6 and V7, and V8. A 1.2 um M9 strap has
+0.334 ohm per um, and a stack from M4 to M9 of two cuts on each level about
+23 ohm.
 
-VSS has fewer bumps inside the outline and stands 32 um in from the north and
-south edges and 39 um from the west and east, which makes it the worse rail. Both stay well within 3%. Cell
-power could double before VSS reached 2%.
+- A macro draws through the M9 straps that cross it. A strap that no bump
+  feeds takes its current from the M8 mesh at the macro's edge, so a load I
+  spread evenly over a length L of n straps of r ohm per um drops I r L / 2n
+  when fed from one end. For a 256x128 bank without M8 over it (two straps,
+  84 um, fed from the row's south edge) that is 8.3 mA x 0.334 x 84 / 4 =
+  58 mV, 8%. The first layouts had no M8 over the banks, because the macro
+  grid stops the core grid's straps there, and sign-off measured 21.4%
+  (runs/2026-12-22_ir_drop_grid.rst). The M8 straps over the banks join the
+  straps of a bank to those under the bumps, and the worst bank now drops
+  4.75%.
+- A 64x64 FIFO macro (28 um tall) meets one or two straps of each net, fed
+  from the M8 mesh above the FIFO row: 10.1 mA x 0.334 x 28 / 2 = 47 mV on
+  one strap, 6.7%, and sign-off measured 10.9%. At the specification's
+  1.5 mW the same path would take 10 mV.
+- Stacks: the 19 stacks of a FIFO macro on one strap drop 10.1 mA x 23 / 19
+  = 12 mV, the 200 or more of a bank under 1 mV.
+- Standard cells: a stack feeds 3.24 um of rail each side (6.5 uA through
+  about 40 ohm from M9 to M2), and the rail between stacks drops j r L x L / 8
+  (j = 1 uA per um, r = 28 ohm per um for M1 and M2 in parallel, L = 6.5 um),
+  about 0.4 mV together. The cells drop mostly in the mesh: sign-off measured
+  3.09% (VDD) beside the FIFO row and 3.99% (VSS) at the top of the channels,
+  32 um from the nearest VSS bump row.
+
+The 3% is not met. The grid was judged with sign-off's ``--only ir`` after
+each change; the trials and what each gave are in
+runs/2026-12-22_ir_drop_grid.rst, and the misses stand in signoff/pending.
 
 Vt policy
 ---------
