@@ -18,6 +18,10 @@ PNR_RUN = laypnr -threads $(LAYOUT_THREADS) -exit
 # port registers and macro clocks out of their windows.
 CTS_ARGS = -max_skew 30
 
+# The ECO mends only what its budgets break: its routed repair moves no
+# placed cell and pads only endpoints that miss hold.
+ECO_ROUTER_ARGS = -skip_cell_moves -hold_missed_only
+
 # EQUIVALENCE
 # $(call prove_equal,JOB_DIR,NETLIST) proves NETLIST equal to the RTL in
 # JOB_DIR, which must be a real path. The scan enable is held low and the scan
