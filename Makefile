@@ -131,6 +131,29 @@ $(TIMING_DIR)/eco_ports_routed.rpt: $(TIMING_DIR)/eco_ports_routed.sha256
 eco-ports-routed: $(TIMING_DIR)/eco_ports_routed.rpt
 	$(PYTHON) scripts/check_port_slack.py $< --min-slack 100
 
+# SIGN-OFF
+# Both revisions from the netlist to GDS, sign-off on each, one at a time, and
+# every own check. Each step runs even when an earlier one failed, and the
+# target fails unless every step passed and both runs end in SIGNOFF PASS.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STEPS := route gds pictures check-floorplan check-cells scan-shift xcheck eco-ports-routed handoff \
+  eco eco-check eco-equiv handoff-eco
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	for config in signoff/ahlen_gw.toml signoff/ahlen_gw_eco.toml; do \
+	  name=$$(basename $$config .toml); echo "== signoff run $$config"; \
+	  signoff run $$config -j $(SIGNOFF_JOBS) > build/$$name.signoff.log 2>&1; \
+	  tail -1 build/$$name.signoff.log; \
+	  tail -1 build/$$name.signoff.log | grep -q '^SIGNOFF PASS' || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed, both revisions SIGNOFF PASS"
+
 # CONTINUOUS INTEGRATION
 ci:
 	$(PYTHON) -m pytest -q tests
@@ -146,3 +169,4 @@ include flow/stages.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include scripts/supply.mk
+include eco/eco.mk

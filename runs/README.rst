@@ -78,3 +78,33 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-22_signoff_first.rst
+   * - port buffers and repair on the routed database, whole sign-off run
+     - afd4012
+     - detailed route, routed repair, GDS; sign-off FAIL on faults and record, ir open
+     - +83.5 (flow, extracted); +109.4 sign-off
+     - 0
+     - +26.6 SS, +10.6 FF (flow); +6.2 sign-off
+     - 2 tracks before repair, 0 after
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-22_port_buffers_routed_repair.rst
+   * - M8 over the banks, sign-off ``--only ir``
+     - ff10cc2
+     - detailed route, routed repair
+     - +83.5 (flow, extracted)
+     - 0
+     - +26.6 SS, +10.6 FF (flow)
+     - 0 after repair
+     - 0 (router and route check)
+     - 53,782
+     - 2026-12-22_ir_drop_grid.rst
+   * - denser M9 (0.99 um at 3.24 um), trial
+     - ff10cc2 with the M9 setting changed
+     - global route, stopped on overflow
+     - +107.9 at placement repair
+     - 0
+     - not reached
+     - 1 track on M2 after repair, above the ``pt_in`` pins
+     - not run
+     - 53,782
+     - 2026-12-22_ir_drop_grid.rst
