@@ -81,6 +81,19 @@ The before column is from the whole sign-off run on the layout of afd4012
    fail drop/VDD: 10.93 % (at most 3), 76.5 mV at u_delay_fifo.u_fifo_bank6.u_macro (196.474, 40.656)
    fail drop/VSS: 11.013 % (at most 3), 77.1 mV at u_delay_fifo.u_fifo_bank3.u_macro (160.942, 40.656)
 
+The drop maps, drawn by ``scripts/drop_map.py`` from sign-off's
+``ir/NET.voltage.csv`` with each macro drawn over its outline, colour the
+worst node of every 1 um square from no drop (dark blue) to 22% (yellow):
+2026-12-22_ir_drop_VDD_before.png (the layout of fddf28f, whose grid is the
+one of afd4012), 2026-12-22_ir_drop_VDD_after.png and
+2026-12-22_ir_drop_VSS_after.png (ff10cc2).
+
+.. code-block:: text
+
+   VDD: 828499 nodes, worst 149.9 mV (21.41%)    before
+   VDD: 824101 nodes, worst 76.5 mV (10.93%)     after
+   VSS: 824101 nodes, worst 77.1 mV (11.01%)     after
+
 Trials that did not land
 ------------------------
 
