@@ -108,3 +108,13 @@ the cause and what followed.
      - not run
      - 53,782
      - 2026-12-22_ir_drop_grid.rst
+   * - second whole sign-off run
+     - ff10cc2
+     - sign-off, OPEN on ir (28 passed)
+     - +109.1 (worst of both modes, all corners)
+     - 0
+     - +6.1
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-22_signoff_second.rst

@@ -1,0 +1,268 @@
+Ahlen-GW integration notes
+==========================
+
+``ahlen_gw`` is one slice of a border switch's VXLAN-to-SRv6 gateway, built
+flat in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C). It takes packets on a 512-bit
+AXI4-Stream from the west, sends them on as IPv6 with a segment routing header
+to the east, and carries a 513-bit pass-through bus from north to south. It
+holds 22 SRAM macros. Function and registers are in the interface
+specification (doc/interface.rst), and the floorplan, clocking and budgets in
+the design plan (doc/plan.rst).
+
+The block is not signed off. The whole sign-off run on the routed layout of
+the flow of commit ff10cc2 passed every check but static IR drop, which is
+open in ``signoff/pending`` (runs/2026-12-22_signoff_second.rst). Measured
+figures below name their commit and run record.
+
+Revisions
+---------
+
+We deliver two revisions. The base is the frozen design, and the ECO is an I/O
+change made by a script on the routed base database.
+
+=============================  ================================  ===========================================
+item                           base                              ECO
+=============================  ================================  ===========================================
+RTL                            frozen at 447bc85                 same RTL, netlist proved equal to it
+database                       ``make route``, build/layout/     ``make eco`` on the routed base, build/eco/
+clock tree, macros, flops      as laid out                       unchanged
+other instances                as laid out                       at most 3% added, resized or moved
+``s_axis_*`` input delay       400 ps                            500 ps
+``m_axis_*`` output delay      450 ps                            550 ps
+``pt_out_*`` pins              south edge, west half             south edge, east half
+all other pins and budgets     as in the tables below            unchanged
+outline and supply grid        as laid out                       unchanged
+sign-off configuration         signoff/ahlen_gw.toml             signoff/ahlen_gw_eco.toml
+hand-off views                 ``make handoff``, build/handoff/  ``make handoff-eco``, build/handoff-eco/
+=============================  ================================  ===========================================
+
+Ports and pins
+--------------
+
+Every port is synchronous to the rising edge of ``clk`` except ``rst_n``.
+Pins alternate between the two layers of their edge (``pin_hor_layers`` and
+``pin_ver_layers`` in flow/settings.tcl). The spans are the pin regions of
+flow/floorplan.tcl on the die of 330.357 x 166.259 um.
+
+==================  ==========================================  ====  ============================  ======
+interface           ports                                       pins  edge                          layers
+==================  ==========================================  ====  ============================  ======
+ingress             ``s_axis_tdata[511:0]``,                    595   west, y from 2 um to 3 um     M4, M6
+                    ``s_axis_tkeep[63:0]``,                           below the macro row's halo
+                    ``s_axis_tuser[15:0]``, ``s_axis_tlast``,
+                    ``s_axis_tvalid`` in, ``s_axis_tready``
+                    out
+egress              ``m_axis_tdata[511:0]``,                    595   east, same span               M4, M6
+                    ``m_axis_tkeep[63:0]``,
+                    ``m_axis_tuser[15:0]``, ``m_axis_tlast``,
+                    ``m_axis_tvalid`` out, ``m_axis_tready``
+                    in
+pass-through in     ``pt_in_data[511:0]``, ``pt_in_valid`` in   513   north, middle half, x from    M5, M7
+                                                                      82.589 to 247.768 um
+pass-through out    ``pt_out_data[511:0]``, ``pt_out_valid``    513   south, base west half (x      M5, M7
+                    out                                               from 2.000 to 165.179 um),
+                                                                      ECO east half
+clock, reset, test  ``clk``, ``rst_n``, ``scan_en``,            36    north, east of the macro row  M5, M7
+                    ``test_mode``, ``scan_in[15:0]`` in,
+                    ``scan_out[15:0]`` out
+==================  ==========================================  ====  ============================  ======
+
+That makes 2,252 signal pins, and ``VDD`` and ``VSS`` are the M9 straps. The
+pin list of each revision gives every pin's edge, layer and centre.
+
+Clock and port budgets
+----------------------
+
+There is one clock, ``clk``, in two modes.
+
+==========================  ======================  ======================
+figure                      ``func``                ``shift``
+==========================  ======================  ======================
+period                      1,000 ps                10,000 ps
+uncertainty, setup / hold   30 ps / 8 ps            30 ps / 8 ps
+derate, cells and nets      0.95 early, 1.05 late   0.95 early, 1.05 late
+derate, SRAM macros         0.90 early, 1.10 late   0.90 early, 1.10 late
+==========================  ======================  ======================
+
+Input and output delays count from the mean clock arrival at the block's
+registers, not from the ``clk`` pin. The SDC takes that reference from
+``at_mean_arrival clk`` in the sign-off's ``/opt/signoff/sdc.tcl``, which
+names the register nearest the mean as reference pin once the tree is built.
+A chip-level timer needs that file, or the same reference written out.
+After the clock tree of fddf28f the mean register arrival is 365.1 ps at SS
+and 234.6 ps at FF, with the port registers within 11.1 ps and 14.1 ps of it
+(runs/2026-12-22_first_full_pass.rst). Every minimum delay is 0. Every input,
+``clk`` included, is driven by ``BUFx2_ASAP7_75t_R`` and every output sees
+3 fF, which stand for the neighbour's port buffer and about 13 um of wire.
+
+Maximum delays in ``func`` (ps). The layout column is the set that synthesis
+and layout close to, explained below.
+
+=============================================================  ======  ====  ===  ======
+ports                                                          dir     base  ECO  layout
+=============================================================  ======  ====  ===  ======
+``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tuser``           in      400   500  500
+``s_axis_tlast``, ``s_axis_tvalid``                            in      400   500  600
+``s_axis_tready``                                              out     400   400  400
+``m_axis_tdata``, ``tkeep``, ``tuser``, ``tlast``, ``tvalid``  out     450   550  550
+``m_axis_tready``                                              in      450   450  550
+``pt_in_data``                                                 in      500   500  500
+``pt_in_valid``                                                in      500   500  600
+``pt_out_data``, ``pt_out_valid``                              out     500   500  500
+``scan_in``, ``scan_out``                                      in/out  500   500  500
+=============================================================  ======  ====  ===  ======
+
+The base column is the specification's budget, held by
+signoff/ahlen_gw.limits.toml and by the ``base`` set of
+constraints/ahlen_gw_func.sdc. The SDC also holds an ``eco`` set and a
+``design`` set, chosen by the environment variable ``STREAM_BUDGETS``, and
+falls back to ``base`` when it is unset. The base's sign-off and hand-off
+views use ``base``.
+
+Synthesis and layout use ``design``, which is the ECO's budgets with 100 ps
+more on the four handshake inputs. These inputs fan out into the ingress
+credits, the hold selects of about 600 egress flops and the clock gates at
+the port columns, and the ECO may not touch flops or clock gates. The base
+layout therefore has to leave the ECO its 100 ps on them. On the routed
+layout of ff10cc2 at the ECO's budgets they had 200.3 ps (``m_axis_tready``),
+204.2 ps (``s_axis_tvalid``), 219.5 ps (``s_axis_tlast``) and 206.1 ps
+(``pt_in_valid``), and every other port at least 83.8 ps (``make
+eco-ports-routed``).
+
+In ``shift`` every stream, pass-through and scan port has 5,000 ps, half the
+shift period. ``rst_n`` has no clocked budget. Its wire to the synchronizer
+is bounded at one period from the pin (1,000 ps in ``func``, 10,000 ps in
+``shift``) and has no hold check.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous to ``clk``, and may change at any
+time. It acts on nothing directly. ``ahlen_reset_sync`` samples it in two
+plain flops, which are kept out of the scan chains, and synchronizes both
+the assertion and the release. The block enters reset 2 or 3 edges after
+``rst_n`` falls and leaves it 2 or 3 edges after it rises. Up to that point
+the ports run as before.
+
+The minimum pulse is 3 cycles of ``clk``, with the clock running (the
+interface specification, section Reset). It follows from the synchronizer. Of
+the three edges inside such a pulse, the first and the last may fall in the
+first flop's setup or hold window, which still leaves one clean low sample.
+
+In reset and through the 256-cycle table walk that follows it,
+``s_axis_tready`` and ``m_axis_tvalid`` are 0, and both are plain flop
+outputs. After reset the ingress drops beats until one has TUSER bit 0 set.
+A packet cut on egress ends without TLAST, and the next packet's first beat
+carries egress TUSER bit 6. The pass-through bus is not reset and keeps
+running. With ``test_mode`` at 1 the reset comes straight from the pin.
+
+Scan and test
+-------------
+
+Case analysis holds ``scan_en`` and ``test_mode`` at 0 in ``func`` and at 1
+in ``shift`` (constraints/ahlen_gw_shift.sdc, 10 ns period). In ``shift``
+every flop loads its scan input and every clock gate is open, because
+``scan_en`` is the gates' test enable. The tester holds ``rst_n`` still while
+the chains shift.
+
+There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, balanced within
+one flop. flow/scan_stitch.tcl stitches them after global placement, one
+vertical strip of flops each, running south and back north so that both ends
+lie near the scan pins. The scan flops (SDFH) have only QN, so a chain with
+an odd number of flops shifts out the complement of what went in. The chain
+list build/layout/scan_chains.txt gives each chain's length and parity. The
+routed netlist of ff10cc2 has 12,113 flops in chains of 757 and 758, and the
+shift simulation passes through every chain (``make scan-shift``). A buffer
+stands between each scan port and its chain end. The ECO keeps the flops, so its chains
+are meant to stay the same.
+
+Supply
+------
+
+Standard cells take ``VDD`` and ``VSS`` from M1 and M2 followpins. Above them
+the grid has straps only on M8 and M9, and M3 to M7 carry only the via stacks
+from the rails to M9. The M9 straps are the block's supply pins. Each macro's
+M4 supply stripes are joined to the M9 straps over it, and M8 straps over the
+256x128 banks join those M9 straps sideways.
+
+=====================  ===========  ===========  ==========================================
+layer                  width        pitch/net    placement
+=====================  ===========  ===========  ==========================================
+M1, M2 followpins      0.018 um     every row    on the cell rows
+M8, horizontal         0.12 um      0.54 um      midway between two rails
+M8 over the banks      0.096 um     0.768 um     midway between two of the banks' stripes
+M9, vertical (pins)    1.2 um       6.48 um      first at 1.08 um, nets alternate
+=====================  ===========  ===========  ==========================================
+
+IR drop is judged on these assumptions:
+
+- Bumps stand on a 50 um grid per rail. The ``VDD`` grid is centred on the
+  core and the ``VSS`` grid is offset by 25 um in x and y. Every bump over
+  the core has a 16 um pad and is fed at eight points 2 um apart along each
+  M9 strap of its net under the pad (signoff/ahlen_gw_supply.toml, written by
+  ``make supply-sources``). The chip must place the block on the same array
+  (the design plan, section Power grid and IR drop).
+- The static drop limit is the specification's 3% per rail, all of it the
+  block's own, because the block is fed straight from the bumps. Sign-off
+  judges it at the typical corner, where 3% of 0.70 V is 21 mV.
+- The requirements take 3 mW per ``fakeram_256x128`` and 1.5 mW per
+  ``fakeregfile_64x64`` for the IR analysis. Sign-off adds these figures
+  (signoff/ahlen_gw.limits.toml) to the power that the macros' Liberty views
+  give, so it judges 5.83 mW and 7.07 mW per macro, 138 mW for the 22 macros
+  and 159 mW in all.
+
+On the layout of ff10cc2 sign-off measured 10.93% on ``VDD`` and 11.01% on
+``VSS``, both at the 64x64 macros, 4.75% and 4.23% at the worst bank and
+3.09% and 3.99% at the standard cells (runs/2026-12-22_ir_drop_grid.rst).
+This is open. A chip that feeds the block through its own grid rather than
+straight from bumps must count its own drop on top.
+
+Estimates from the SRAM views
+-----------------------------
+
+``fakeram_256x128`` and ``fakeregfile_64x64`` have typical Liberty views
+only, so the SDC gives them twice the cells' derate. Every figure that rests
+on them is an estimate:
+
+- setup +109.1 ps and hold +6.1 ps over both modes and all corners (ff10cc2,
+  runs/2026-12-22_signoff_second.rst), as far as their paths start or end at
+  a macro
+- hold into the macros at FF, 13.6 ps worst (fddf28f,
+  runs/2026-12-22_first_full_pass.rst)
+- power, 159.09 mW on the workload, and the IR drop above, since the macros'
+  power is what their Liberty gives plus the limits' figures (ff10cc2,
+  runs/2026-12-22_signoff_second.rst)
+
+The block's Liberty models read the same typical macro views at every
+corner, but their port arcs pass only port flops and buffers.
+
+Hand-off views
+--------------
+
+The views are built, not committed. For the base, ``make route`` builds the
+routed database and ``make handoff`` then writes the views below into
+build/handoff/ and checks them (``make handoff-views`` leaves out the GDS).
+For the ECO, ``make eco`` builds build/eco/ and ``make handoff-eco`` writes
+the same set of views into build/handoff-eco/.
+
+========  ================================  ==========================================
+view      base file                         contents
+========  ================================  ==========================================
+GDS       ahlen_gw.gds                      copy of build/layout/final.gds
+LEF       ahlen_gw.lef                      abstract of the routed database
+pin list  ahlen_gw_pins.csv                 port, direction, edge, layer, x_um, y_um
+netlist   ahlen_gw.v                        routed netlist, scan chains stitched
+Liberty   ahlen_gw_{ss,tt,ff}.lib           ``func`` timing model, one per corner
+SPEF      ahlen_gw_{ss,tt,ff}.spef          extracted wires, one per corner
+SDC       ahlen_gw.sdc, ahlen_gw_shift.sdc  copies of the two mode files
+========  ================================  ==========================================
+
+Each Liberty model is written on its corner's SPEF from the functional SDC
+without its driving cells. The check (check.rpt) reads every model with the
+timer and holds the ports of every view to the RTL's, and the GDS to the LEF.
+``make handoff`` passed on the layout of ff10cc2, with a clock to output (mean
+of the first table entries) of 551.2 ps at SS, 407.5 ps at TT and 325.4 ps at
+FF (runs/2026-12-22_signoff_second.rst). ``make handoff-eco`` passed on the
+ECO of 83ef64b, with 576.3 ps, 424.1 ps and 337.6 ps. The ECO's views carry
+the ECO's constraints (constraints/ahlen_gw_eco_func.sdc and
+constraints/ahlen_gw_eco_shift.sdc).

@@ -10,56 +10,74 @@ in arrival order. It also carries a 513-bit pass-through bus from the ingress
 pipeline to the traffic manager. The block holds 22 SRAM macros and is
 implemented flat.
 
-<img src="runs/2026-12-22_first_full_pass_routed.png" width="480" alt="routed ahlen_gw">
+<img src="runs/2026-12-22_signoff_second_routed.png" width="480" alt="routed ahlen_gw">
 
-The picture is the routed block of commit fddf28f: the table macros along the
+The picture is the routed block of commit ff10cc2: the table macros along the
 north edge in face-to-face pairs, the delay FIFO macros in the datapath band,
 ingress pins on the west edge, egress pins on the east edge and the
 pass-through bus from north to south.
 
 ## Status
 
-The block is **not signed off**. The first whole sign-off run, on the routed
-GDS of commit fddf28f in both modes at SS, TT and FF, ended SIGNOFF FAIL:
-27 checks passed, and `ir` (static drop 21.4% at the table macros, limit 3%)
-and `electrical` (12 slew misses at SS, one input port without a buffer)
-failed (runs/2026-12-22_signoff_first.rst). Both are open, each with a row
-in `signoff/pending`; the next layout gives the macros straps of their own
-and repairs the routed database in a scripted ECO stage.
+The block is **not signed off**. Two revisions are delivered: the base and
+the I/O ECO (moved `pt_out` pins, 500 ps ingress and 550 ps egress budgets),
+which is a script on the routed base (`make eco`, doc/integration.rst).
+
+The whole sign-off run on the routed layout of the flow of commit ff10cc2
+ended **SIGNOFF OPEN**: 28 checks passed and one is open, the static IR drop
+(10.93% on VDD and 11.01% on VSS at the delay FIFO macros, limit 3%;
+runs/2026-12-22_signoff_second.rst). The run wrote `runs/signoff.csv`, which
+later runs are compared with. The drop stands in `signoff/pending` with its
+cause: sign-off draws 10.1 mA through each 64x64 macro (the limits' 1.5 mW on
+top of its Liberty power of 5.6 mW, where the requirements take 1.5 mW), and
+the grid feeds it through one or two M9 straps from one end. M8 straps over
+the lookup banks took the drop from 21.4% to this figure; the other grid
+changes that were tried are in runs/2026-12-22_ir_drop_grid.rst. The
+`lock_macro_power` row records that the locked macro power differs from the
+requirements.
 
 **RTL freeze**: the RTL is frozen at commit 447bc85 (doc/plan.rst, "RTL freeze
-and outline"). An RTL change now needs a reason from a report, a review or a
-failing test. Outline: die 330.357 x 166.259 um (die_area_um2 54,925), core
-328.158 x 163.890 um (53,782 um2), 52.07% starting utilization.
+and outline"). The floorplan takes the frozen die (330.357 x 166.259 um,
+die_area_um2 54,925, held by the specification's goal) and core (328.158 x
+163.890 um, 53,782 um2) as given.
 
-Figures come from the commit and run named in each row.
+Figures come from the commit and run named in each row. "Sign-off run" is the
+whole run of runs/2026-12-22_signoff_second.rst on the layout of ff10cc2.
 
-| target (the specification's) | measured | commit, run |
+| target (the specification's) | base | commit, run |
 | --- | --- | --- |
-| throughput at least 500 Mpps (`bench_mpps`) | 500 | fddf28f, whole sign-off run |
-| latency at most 15 cycles (`bench_latency_cycles`) | 14 | fddf28f, whole sign-off run |
-| bench, coverage (90%), mutants | all runs pass; coverage and mutants pass; lines 100%, branches 267 of 268 and mutants 28 of 30, 20 of 20 at e4300e7 | fddf28f, whole sign-off run |
-| gate-level bench on the synthesized and final netlists | pass | fddf28f, whole sign-off run |
-| setup and hold, both modes, SS/TT/FF, extracted | setup +74.8 ps, hold +6.1 ps | fddf28f, whole sign-off run |
-| routed WNS at SS (flow's timer) | +48.4 ps, TNS 0; hold +20.4 SS, +6.6 FF | fddf28f, runs/2026-12-22_first_full_pass.rst |
-| global route with no overflow | 0 (393 before the macro flip) | fddf28f, runs/2026-12-22_first_full_pass.rst |
-| routing, DRC, LVS by tracing | pass; router and route check 0 violations | fddf28f, whole sign-off run |
-| static IR drop at most 3% | 21.4% VDD, 20.9% VSS at the table macros (open) | fddf28f, runs/2026-12-22_signoff_first.rst |
-| slew, capacitance, port buffers | 12 slew misses at SS, s_axis_tvalid unbuffered (open) | fddf28f, runs/2026-12-22_signoff_first.rst |
-| power on the workload | 158.08 mW | fddf28f, whole sign-off run |
-| handshake ports at the ECO budgets, 100 ps of slack | 143.1 ps worst (`pt_in_valid`), routed and extracted | 1ce5e58, `make eco-ports-routed` |
-| hold into the macros at FF after the clock tree | 13.6 ps worst (256x128 control pins), no miss; macro clocks 32 to 38 ps early | fddf28f, runs/2026-12-22_first_full_pass.rst |
-| outline 2:1 at 52% utilization | core 328.158 x 163.890 um, 52.07% | fddf28f, `make check-floorplan` |
-| about 48,000 placed standard cells, NUM_CLASSES 3 to 5 | 48,320 routed at NUM_CLASSES = 4 (34,214 synthesized); the row does not fit at 5 | fddf28f, `make check-cells`; runs/2026-12-22_num_classes_5.rst |
-| SLVT at most 25% of cells | 0.1% (routed netlist) | fddf28f, `make check-cells` |
-| scan: 16 chains balanced within one flop, shift | 16 chains of 757 and 758 flops; shift passes on the routed netlist | fddf28f, `make check-floorplan`, `make scan-shift` |
-| hand-off views | LEF, pin list, netlist, SDC, Liberty and SPEF for SS/TT/FF, GDS; the hand-off check passes | fddf28f, `make handoff` |
-| planted faults of the own checks | 6 of 6 caught | fddf28f, whole sign-off run |
+| throughput at least 500 Mpps (`bench_mpps`) | 500 | ff10cc2, sign-off run |
+| latency at most 15 cycles (`bench_latency_cycles`) | 14 | ff10cc2, sign-off run |
+| bench, coverage, mutants, gate-level bench | pass | ff10cc2, sign-off run |
+| setup and hold, both modes, SS/TT/FF, extracted | setup +109.1 ps, hold +6.1 ps | ff10cc2, sign-off run |
+| slew, capacitance, fanout, port buffers | pass (12 slew misses and one port before) | ff10cc2, sign-off run; runs/2026-12-22_port_buffers_routed_repair.rst |
+| routing, DRC, LVS by tracing | pass; router and route check 0 violations | ff10cc2, sign-off run |
+| static IR drop at most 3% | 10.93% VDD, 11.01% VSS at the FIFO macros; banks 4.75% / 4.23%, cells 3.09% / 3.99% (open) | ff10cc2, runs/2026-12-22_ir_drop_grid.rst |
+| power on the workload | 159.09 mW | ff10cc2, sign-off run |
+| global route with no overflow | 0 after repair | ff10cc2, `make route` |
+| handshake ports at the ECO budgets, 100 ps of slack | 200.3 ps worst (`m_axis_tready`), routed and extracted | ff10cc2, `make eco-ports-routed` |
+| outline 2:1, frozen die and core | die 330.357 x 166.259 um, 52.07% starting utilization | ff10cc2, `make check-floorplan` |
+| about 48,000 placed standard cells | 51,743 routed: 24,963 logic, 13,876 buffers (10,565 from hold repair, 2,244 port buffers), 11,452 inverters, 549 ties, 194 clock gates, 709 clock tree; taps and fill apart; 34,214 synthesized | ff10cc2, `make check-cells` |
+| SLVT at most 25% of cells | 0.7% (routed netlist) | ff10cc2, `make check-cells` |
+| scan: 16 chains balanced within one flop, shift | 16 chains of 757 and 758 flops, 12,113 flops; shift passes on the routed netlist | ff10cc2, `make check-floorplan`, `make scan-shift` |
+| four-state run, no control output unknown after reset | pass | ff10cc2, `make xcheck` |
+| hand-off views | built and checked (LEF, pins, netlist, SDC, Liberty and SPEF at SS/TT/FF, GDS) | ff10cc2, `make handoff` |
+| planted faults of the own checks | 6 of 6 caught | ff10cc2, sign-off run |
+
+ECO revision (targets of its own: 500 ps in on `s_axis_*`, 550 ps out on
+`m_axis_*`, `pt_out_*` in the east half of the south edge, at most 3% of the
+instances changed):
+
+| target | ECO | commit, run |
+| --- | --- | --- |
+| pins moved, every other pin unchanged | 513 `pt_out` pins 54.72 um east, to x 165.184 to 219.872 um; 4,823 checks pass | 83ef64b, `make eco-check` |
+| instances added, resized or moved, at most 3% | 0 added, 0 resized, 0 moved, 0 removed; 570 nets routed again | 83ef64b, sign-off's frozen check |
+| netlist equal to the RTL | proved | 83ef64b, `make eco-equiv` |
+| hand-off views | built and checked | 83ef64b, `make handoff-eco` |
 
 Open items stand in `signoff/pending`. The locked limits give the planned
 size of 48,000 cells, and both sign-off's size check and the own cell check
-hold the synthesized netlist to 1.5 times that (72,000). The die area is held
-by a goal to the frozen outline, 54,900 to 54,930 um2.
+hold the synthesized netlist to 1.5 times that (72,000).
 
 ## Building and testing
 
@@ -69,9 +87,23 @@ sign-off, the four-state run, synthesis, the flow through global placement
 with its checks, equivalence of the placed netlist to the RTL, and the early
 sign-off run on the placed DEF. It takes about 10 minutes on four threads.
 
+`make signoff` is the sign-off of both revisions. From the netlist it lays
+out the base to GDS, runs every own check (floorplan and pin sides, cells and
+Vt mix, scan shift through every chain, the four-state run, the handshake
+margin at the ECO's budgets), builds the base's hand-off views, runs the ECO
+(`make eco`, `make eco-check`, `make eco-equiv`, `make handoff-eco`), and then
+runs `signoff run` on signoff/ahlen_gw.toml and signoff/ahlen_gw_eco.toml,
+one after the other. Every step runs even when an earlier one fails, and the
+target fails unless every step passes and both runs end in SIGNOFF PASS. From
+an empty build/ it takes about 95 minutes: about 10 for the layouts, the ECO
+and the checks at four layout threads, and 38 to 40 for each sign-off run at
+eight threads (`SIGNOFF_JOBS`). While IR drop is open it fails on that.
+
 Other targets: `make place` (through placement repair), `make cts`, `make route`
 (to the routed database), `make gds`, `make pictures`, `make picture`,
-`make congestion`, `make eco-ports`, `make eco-ports-routed`, `make scan-shift`, `make check-cells`, `make handoff`,
+`make congestion`, `make eco-ports`, `make eco-ports-routed`, `make scan-shift`,
+`make xcheck`, `make check-floorplan`, `make check-cells`, `make handoff`,
+`make eco`, `make eco-check`, `make eco-equiv`, `make handoff-eco`,
 `make supply-sources`.
 Stages rerun when the content of their inputs changes. Build results go to
 `build/`.
@@ -90,9 +122,10 @@ and equivalence tools. Those four are named only in `tools/`, whose
 | `rtl/` | one module per file |
 | `model/`, `tests/` | the Python reference model, the case generator and the generated cases |
 | `tb/` | the top-level testbench, the four-state and scan-shift benches, the SRAM models |
-| `constraints/` | SDC by mode; the functional one also holds the ECO's and the flow's budget sets |
+| `constraints/` | SDC by mode for the base and for the ECO; the base's functional one also holds the flow's budget set |
+| `eco/` | the ECO's make include, its pin-move stage and its pin check |
 | `flow/` | one Tcl script per layout stage and `stages.mk` |
-| `scripts/` | own checks (floorplan, cells, scan shift, four-state run, port slack) |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `scripts/` | own checks (floorplan, cells, scan shift, four-state run, port slack), the cell count by step and the drop map |
+| `signoff/` | the sign-off configurations of both revisions, the locked limits, the feed points and the pending list |
 | `runs/` | run records with their pictures |
 | `tools/` | everything that names the team's four tools |
