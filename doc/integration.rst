@@ -36,6 +36,12 @@ sign-off configuration         signoff/ahlen_gw.toml             signoff/ahlen_g
 hand-off views                 ``make handoff``, build/handoff/  ``make handoff-eco``, build/handoff-eco/
 =============================  ================================  ===========================================
 
+On the base of the ff10cc2 flow the ECO (commit 83ef64b) moved the 513
+``pt_out`` pins 54.72 um east, to x 165.184 to 219.872 um, changed no cell,
+and routed 570 nets again. At its budgets sign-off reads setup +78.2 ps and
+hold +6.5 ps over both modes and all corners, and its netlist is proved
+equal to the RTL (runs/2026-12-22_eco.rst).
+
 Ports and pins
 --------------
 

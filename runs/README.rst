@@ -118,3 +118,13 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-22_signoff_second.rst
+   * - I/O ECO and its whole sign-off run
+     - 83ef64b (router options of 4ca4bfa) on the base of ff10cc2
+     - ECO to GDS; sign-off FAIL on record (no recorded row yet), ir open (29 passed)
+     - +78.2 sign-off at the ECO's budgets; +60.3 flow
+     - 0
+     - +6.5 sign-off; +10.6 FF flow
+     - not run (incremental route of 570 nets)
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-22_eco.rst

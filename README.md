@@ -66,13 +66,19 @@ whole run of runs/2026-12-22_signoff_second.rst on the layout of ff10cc2.
 
 ECO revision (targets of its own: 500 ps in on `s_axis_*`, 550 ps out on
 `m_axis_*`, `pt_out_*` in the east half of the south edge, at most 3% of the
-instances changed):
+instances changed). "ECO run" is the whole run of runs/2026-12-22_eco.rst,
+which passed 29 checks, left `ir` open (the base's grid) and failed `record`
+only because no row had been recorded for the ECO yet.
 
 | target | ECO | commit, run |
 | --- | --- | --- |
 | pins moved, every other pin unchanged | 513 `pt_out` pins 54.72 um east, to x 165.184 to 219.872 um; 4,823 checks pass | 83ef64b, `make eco-check` |
-| instances added, resized or moved, at most 3% | 0 added, 0 resized, 0 moved, 0 removed; 570 nets routed again | 83ef64b, sign-off's frozen check |
-| netlist equal to the RTL | proved | 83ef64b, `make eco-equiv` |
+| instances added, resized or moved, at most 3% | 0 added, 0 resized, 0 moved, 0 removed; 570 nets routed again | 83ef64b, ECO run |
+| setup and hold at the ECO's budgets, both modes, SS/TT/FF | setup +78.2 ps, hold +6.5 ps | 83ef64b, ECO run |
+| slew, capacitance, fanout, port buffers | pass | 83ef64b, ECO run |
+| netlist equal to the unchanged RTL | proved (equiv, rtl, `make eco-equiv`) | 83ef64b, ECO run |
+| static IR drop at most 3% | 10.93% VDD, 11.02% VSS (the base's grid, open) | 83ef64b, ECO run |
+| routing, DRC, LVS by tracing | pass | 83ef64b, ECO run |
 | hand-off views | built and checked | 83ef64b, `make handoff-eco` |
 
 Open items stand in `signoff/pending`. The locked limits give the planned
