@@ -86,6 +86,9 @@ Whole sign-off run
   signoff/ahlen_gw_eco.toml --only
   bench,size,placement,routing,power,slack,constrained,exceptions,goals
   --record``, whose 16 main figures equal this run's (``goals`` failed
-  there only because ``frozen`` was not part of it).
+  there only because ``frozen`` was not part of it). The 17th,
+  ``eco_changed_share`` (0), was added by ``--only frozen,goals --record``
+  after the release run (2026-12-22_release_make_signoff.rst) found it
+  missing.
 - The hand-off views of the ECO build and pass their check
   (``make handoff-eco``).

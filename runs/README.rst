@@ -128,3 +128,13 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-22_eco.rst
+   * - release run of ``make signoff``, clean checkout
+     - 70ed2cc, moved to 66eff13 before the ECO's record check
+     - both revisions to GDS, own checks, both sign-off runs; base OPEN (ir), ECO FAIL (record)
+     - +109.1 base, +78.2 ECO (sign-off)
+     - 0
+     - +6.1 base, +6.5 ECO
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-22_release_make_signoff.rst

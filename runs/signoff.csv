@@ -21,6 +21,7 @@ ahlen_gw_eco,bench_mpps,500
 ahlen_gw_eco,cell_area_um2,7849.73
 ahlen_gw_eco,core_area_um2,53781.8
 ahlen_gw_eco,die_area_um2,54924.8
+ahlen_gw_eco,eco_changed_share,0
 ahlen_gw_eco,excepted_endpoints,648
 ahlen_gw_eco,exceptions,8
 ahlen_gw_eco,hold_slack_ns,0.006529

@@ -85,6 +85,16 @@ Open items stand in `signoff/pending`. The locked limits give the planned
 size of 48,000 cells, and both sign-off's size check and the own cell check
 hold the synthesized netlist to 1.5 times that (72,000).
 
+## Release
+
+Release 1.0 is not declared yet. `make signoff` was run from a clean
+checkout (runs/2026-12-22_release_make_signoff.rst): every build step and own
+check passed in both revisions, the base ended SIGNOFF OPEN with only the
+listed IR drop, and the ECO ended SIGNOFF FAIL on its record check, whose
+recorded row still lacked the `eco_changed_share` figure. That figure is now
+recorded. Release 1.0 will be the commit whose `make signoff` run leaves only
+listed misses in both revisions.
+
 ## Building and testing
 
 The test command is `make ci` (run by `.ci/run`, which installs what it
