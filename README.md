@@ -111,9 +111,11 @@ margin at the ECO's budgets), builds the base's hand-off views, runs the ECO
 runs `signoff run` on signoff/ahlen_gw.toml and signoff/ahlen_gw_eco.toml,
 one after the other. Every step runs even when an earlier one fails, and the
 target fails unless every step passes and both runs end in SIGNOFF PASS. From
-an empty build/ it takes about 95 minutes: about 10 for the layouts, the ECO
-and the checks at four layout threads, and 38 to 40 for each sign-off run at
-eight threads (`SIGNOFF_JOBS`). While IR drop is open it fails on that.
+an empty build/ it took 103 minutes on this machine: about 15 for the
+layouts, the ECO, the hand-off views and the checks at four layout threads,
+and 43 to 45 for each sign-off run at eight threads (`SIGNOFF_JOBS`),
+runs/2026-12-22_release_make_signoff.rst. While IR drop is open it fails on
+that.
 
 Other targets: `make place` (through placement repair), `make cts`, `make route`
 (to the routed database), `make gds`, `make pictures`, `make picture`,
