@@ -138,3 +138,13 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-22_release_make_signoff.rst
+   * - release 1.0, ``make signoff`` on a clean checkout
+     - bc92586
+     - both revisions to GDS, own checks, both sign-off runs; base OPEN (ir), ECO OPEN (ir)
+     - +109.1 base, +78.2 ECO (sign-off)
+     - 0
+     - +6.1 base, +6.5 ECO
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-23_release_1_0.rst

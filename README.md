@@ -68,7 +68,9 @@ ECO revision (targets of its own: 500 ps in on `s_axis_*`, 550 ps out on
 `m_axis_*`, `pt_out_*` in the east half of the south edge, at most 3% of the
 instances changed). "ECO run" is the whole run of runs/2026-12-22_eco.rst,
 which passed 29 checks, left `ir` open (the base's grid) and failed `record`
-only because no row had been recorded for the ECO yet.
+only because no row had been recorded for the ECO yet. In the release run of
+bc92586 (runs/2026-12-23_release_1_0.rst) the ECO passed 30 checks, the
+record check among them, with the same figures and only `ir` open.
 
 | target | ECO | commit, run |
 | --- | --- | --- |
@@ -87,13 +89,15 @@ hold the synthesized netlist to 1.5 times that (72,000).
 
 ## Release
 
-Release 1.0 is not declared yet. `make signoff` was run from a clean
-checkout (runs/2026-12-22_release_make_signoff.rst): every build step and own
-check passed in both revisions, the base ended SIGNOFF OPEN with only the
-listed IR drop, and the ECO ended SIGNOFF FAIL on its record check, whose
-recorded row still lacked the `eco_changed_share` figure. That figure is now
-recorded. Release 1.0 will be the commit whose `make signoff` run leaves only
-listed misses in both revisions.
+**Release 1.0 is commit bc92586.** `make signoff` on a clean clone of it
+(runs/2026-12-23_release_1_0.rst) passed every build step and own check in
+both revisions, and both sign-off runs ended SIGNOFF OPEN with only the
+static IR drop open, the miss that `signoff/pending` lists with its figure,
+cause and attempts. The block is not signed off; the release goes on from the
+best routed database, as the requirements allow for a listed miss. The run
+rebuilt the layouts of the sign-off and ECO records byte for byte. An earlier
+release run (runs/2026-12-22_release_make_signoff.rst) failed the ECO's
+record check, whose recorded row then lacked one figure.
 
 ## Building and testing
 
@@ -111,11 +115,10 @@ margin at the ECO's budgets), builds the base's hand-off views, runs the ECO
 runs `signoff run` on signoff/ahlen_gw.toml and signoff/ahlen_gw_eco.toml,
 one after the other. Every step runs even when an earlier one fails, and the
 target fails unless every step passes and both runs end in SIGNOFF PASS. From
-an empty build/ it took 103 minutes on this machine: about 15 for the
+an empty build/ it took 92 to 103 minutes on this machine: about 15 for the
 layouts, the ECO, the hand-off views and the checks at four layout threads,
-and 43 to 45 for each sign-off run at eight threads (`SIGNOFF_JOBS`),
-runs/2026-12-22_release_make_signoff.rst. While IR drop is open it fails on
-that.
+and 40 to 45 for each sign-off run at eight threads (`SIGNOFF_JOBS`),
+runs/2026-12-23_release_1_0.rst. While IR drop is open it fails on that.
 
 Other targets: `make place` (through placement repair), `make cts`, `make route`
 (to the routed database), `make gds`, `make pictures`, `make picture`,
