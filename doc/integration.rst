@@ -189,15 +189,16 @@ Standard cells take ``VDD`` and ``VSS`` from M1 and M2 followpins. Above them
 the grid has straps only on M8 and M9, and M3 to M7 carry only the via stacks
 from the rails to M9. The M9 straps are the block's supply pins. Each macro's
 M4 supply stripes are joined to the M9 straps over it, and M8 straps over the
-256x128 banks join those M9 straps sideways.
+macros join those M9 straps sideways.
 
 =====================  ===========  ===========  ==========================================
 layer                  width        pitch/net    placement
 =====================  ===========  ===========  ==========================================
 M1, M2 followpins      0.018 um     every row    on the cell rows
-M8, horizontal         0.12 um      0.54 um      midway between two rails
+M8, horizontal         0.136 um     0.54 um      midway between two rails
 M8 over the banks      0.096 um     0.768 um     midway between two of the banks' stripes
-M9, vertical (pins)    1.2 um       6.48 um      first at 1.08 um, nets alternate
+M8 over the FIFOs      0.096 um     1.536 um     midway between two of the macros' stripes
+M9, vertical (pins)    0.99 um      3.24 um      first at 0.54 um, nets alternate
 =====================  ===========  ===========  ==========================================
 
 IR drop is judged on these assumptions:
@@ -217,10 +218,12 @@ IR drop is judged on these assumptions:
   give, so it judges 5.83 mW and 7.07 mW per macro, 138 mW for the 22 macros
   and 159 mW in all.
 
-On the layout of ff10cc2 sign-off measured 10.93% on ``VDD`` and 11.01% on
-``VSS``, both at the 64x64 macros, 4.75% and 4.23% at the worst bank and
-3.09% and 3.99% at the standard cells (runs/2026-12-22_ir_drop_grid.rst).
-This is open. A chip that feeds the block through its own grid rather than
+On the layout of this grid sign-off measured 2.66% on ``VDD`` (at a 64x64
+macro) and 3.84% on ``VSS`` (at the ``pt_in`` port buffers in the top row of
+the channel between ``prefix_bank[4]`` and ``prefix_bank[5]``); every macro is
+under 3%, 2.78% at worst (runs/2026-12-23_ir_dense_grid.rst). The ``VSS``
+miss is open. The first grid measured 10.93% and 11.01%
+(runs/2026-12-22_ir_drop_grid.rst). A chip that feeds the block through its own grid rather than
 straight from bumps must count its own drop on top.
 
 Estimates from the SRAM views

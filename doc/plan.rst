@@ -373,16 +373,32 @@ Power grid and IR drop
 ----------------------
 
 Standard cells take power from M1 and M2 followpins. Above them the grid has
-vertical straps on M9, 1.2 um wide at a 6.48 um pitch per net, and narrow
-horizontal straps on M8 (0.12 um at 0.54 um), each midway between two rails.
-M8 cannot carry wide straps here, because a wide strap over a rail of the
-other net would cut that rail's stacks. Stacked vias join M9 to M2 wherever a
-strap crosses a rail of its net, and the macros' M4 supply stripes to M9 over
-each macro. Over the 256x128 banks, where the core grid stops, M8 straps of
-0.096 um run at the banks' own stripe pitch (0.768 um per net), each midway
-between two stripes, and join every M9 strap that crosses a bank. M3 to M7
-carry no straps, only the stacks, which take about two tracks of each
-vertical layer per strap.
+vertical straps on M9, 0.99 um wide at a 3.24 um pitch per net, so that the
+two nets alternate every 1.62 um, and horizontal straps on M8 (0.136 um at
+0.54 um), each midway between two rails. A strap under 1 um wide needs 0.5 um
+of space on M9, and one of 1 um or more needs 1 um, so 0.99 um is the widest
+strap at this pitch. M8 cannot carry wide straps here, because a strap over a
+rail of the other net would cut that rail's stacks; 0.136 um leaves 0.04 um to
+the stacks' pads. Stacked vias of one column join M9 to M2 wherever a strap
+crosses a rail of its net, and the macros' M4 supply stripes to M9 over each
+macro. The first strap lies 0.54 um from the core's edge. M3 to M7 carry no
+straps, only the stacks.
+
+Over the macros the core grid stops, and each macro has a grid of its own:
+
+- 256x128 banks: M8 straps of 0.096 um at the banks' stripe pitch (0.768 um
+  per net), each midway between two stripes, join every M9 strap that crosses
+  a bank. Stacks of two columns.
+- 64x64 FIFO macros: M8 straps of 0.096 um at 1.536 um per net, midway
+  between the macros' stripes, join the M9 straps that cross a macro, and
+  stacks of four columns join the stripes to them. The grid's halo is 0.2 um:
+  at the placement halo of 1 um, a strap that lay in a neighbour's halo got no
+  stacks. Six columns would drop less but blocked M5 at the macros' pin edges
+  in global routing.
+
+Each FIFO macro is 8.17 um wide between its supply stripes' ends, so it meets
+five straps with stacks, three of one net and two of the other. The 0.54 um
+phase gives the eight macros 21 of each net; at 1.08 um VDD had 17.
 
 The block is fed straight from the chip's bumps, so the whole 3% static drop
 per rail is its own. That is 21 mV at 0.70 V and 18.9 mV at 0.63 V.
@@ -411,19 +427,18 @@ The bumps stand in a staggered array. Each rail has bumps on a 50 um square
 grid, and the VSS grid is offset from the VDD grid by 25 um in x and y, so
 the nearest bumps are 35.4 um apart. The VDD array is centred on the core,
 and every bump whose centre lies over the core feeds the block. Each bump has
-a 16 x 16 um pad. The M9 straps of the grid as built (1.2 um wide, 6.48 um
-pitch per net) do not follow the bump grid, so a pad centre falls between
-straps and the pad covers two or three straps of its own net. The feed points
-given to sign-off are eight points on M9 along each of those straps, 2 um
-apart and spanning 14 um, centred on the pad. The outer VDD rows overhang the
-core edge by about 1 um, and their points are moved inward to stay on the
-straps. With the present core of 328.158 x 163.89 um:
+a 16 x 16 um pad, which covers four or five M9 straps of its own net. The
+feed points given to sign-off are eight points on M9 along each strap whose
+full width lies under the pad, 2 um apart and spanning 14 um, centred on the
+pad. The outer VDD rows overhang the core edge by about 1 um, and their points
+are moved inward to stay on the straps. With the present core of
+328.158 x 163.89 um:
 
 ===  ============================================================  =====  ======  ===========
 net  bump centres (um, core origin)                                bumps  straps  feed points
 ===  ============================================================  =====  ======  ===========
-VDD  x = 14.079 + 50i (i = 0 to 6), y = 6.945 + 50j (j = 0 to 3)   28     64      512
-VSS  x = 39.079 + 50i (i = 0 to 5), y = 31.945 + 50j (j = 0 to 2)  18     42      336
+VDD  x = 14.079 + 50i (i = 0 to 6), y = 6.945 + 50j (j = 0 to 3)   28     128     1024
+VSS  x = 39.079 + 50i (i = 0 to 5), y = 31.945 + 50j (j = 0 to 2)  18     84      672
 ===  ============================================================  =====  ======  ===========
 
 The feed points are generated from the M9 wiring of the layout's DEF by
@@ -433,36 +448,46 @@ Drop by path
 ~~~~~~~~~~~~
 
 Sign-off uses 0.401 ohm per square on M8 and M9, 0.487 on M4, and 11.8, 8.2
-and 6.3 ohm per cut on V4 and V5, V6 and V7, and V8. A 1.2 um M9 strap has
-0.334 ohm per um, and a stack from M4 to M9 of two cuts on each level about
+and 6.3 ohm per cut on V4 and V5, V6 and V7, and V8. A 0.99 um M9 strap has
+0.405 ohm per um, and a stack from M4 to M9 of two cuts on each level about
 23 ohm.
 
-- A macro draws through the M9 straps that cross it. A strap that no bump
-  feeds takes its current from the M8 mesh at the macro's edge, so a load I
-  spread evenly over a length L of n straps of r ohm per um drops I r L / 2n
-  when fed from one end. For a 256x128 bank without M8 over it (two straps,
-  84 um, fed from the row's south edge) that is 8.3 mA x 0.334 x 84 / 4 =
-  58 mV, 8%. The first layouts had no M8 over the banks, because the macro
-  grid stops the core grid's straps there, and sign-off measured 21.4%
+- A macro draws through the M9 straps that cross it. A load I spread evenly
+  over a length L of n straps of r ohm per um drops I r L / 2n when fed from
+  one end. For a 256x128 bank of the first grid (1.2 um straps of 0.334 ohm
+  per um, no M8 over the bank, two straps, 84 um, fed from the row's south
+  edge) that is 8.3 mA x 0.334 x 84 / 4 = 58 mV, 8%.
+  The first layouts had no M8 over the banks, because the macro grid stops
+  the core grid's straps there, and sign-off measured 21.4%
   (runs/2026-12-22_ir_drop_grid.rst). The M8 straps over the banks join the
-  straps of a bank to those under the bumps, and the worst bank now drops
-  4.75%.
-- A 64x64 FIFO macro (28 um tall) meets one or two straps of each net, fed
-  from the M8 mesh above the FIFO row: 10.1 mA x 0.334 x 28 / 2 = 47 mV on
-  one strap, 6.7%, and sign-off measured 10.9%. At the specification's
-  1.5 mW the same path would take 10 mV.
-- Stacks: the 19 stacks of a FIFO macro on one strap drop 10.1 mA x 23 / 19
-  = 12 mV, the 200 or more of a bank under 1 mV.
-- Standard cells: a stack feeds 3.24 um of rail each side (6.5 uA through
-  about 40 ohm from M9 to M2), and the rail between stacks drops j r L x L / 8
-  (j = 1 uA per um, r = 28 ohm per um for M1 and M2 in parallel, L = 6.5 um),
-  about 0.4 mV together. The cells drop mostly in the mesh: sign-off measured
-  3.09% (VDD) beside the FIFO row and 3.99% (VSS) at the top of the channels,
-  32 um from the nearest VSS bump row.
+  straps of a bank to those under the bumps.
+- A 64x64 FIFO macro (28 um tall) met one strap of each net with stacks in
+  the first grid (6.48 um pitch): 10.1 mA x 0.334 x 28 / 2 = 47 mV on one strap fed from
+  one end, and sign-off measured 10.9%. With two or three straps of each net,
+  joined by M8 and fed from both ends, the same path is 10.1 mA x 0.405 x 28
+  / 8 / 2.5 = 6 mV. At the specification's 1.5 mW the old grid would have
+  taken 10 mV.
+- Stacks: the 18 stacks of a FIFO macro on one strap drop 10.1 mA x 23 / 18 =
+  13 mV; on two or three straps of four columns, about 3 mV.
+- The rest is the M8 and M9 mesh between the bumps and the macros. In grid
+  trials with sign-off's resistances (phase 1.08 um), taking M9, M8 or the
+  vias to zero resistance in turn lowered the worst macro from 3.3% to 1.6%,
+  2.1% and 2.2% (runs/2026-12-23_ir_dense_grid.rst).
+- Standard cells: a stack feeds 1.62 um of rail each side. Where a row ends
+  next to a macro's halo, the nearest strap of a net can lie over the halo,
+  and the rail then runs up to 2.7 um to the first strap that reaches it.
+  The rail (j = 1 uA per um, r = 28 ohm per um for M1 and M2 in parallel)
+  drops j r L^2 / 2 over that length, 0.1 mV for ordinary cells, but several
+  mV under a cluster of port buffers.
 
-The 3% is not met. The grid was judged with sign-off's ``--only ir`` after
-each change; the trials and what each gave are in
-runs/2026-12-22_ir_drop_grid.rst, and the misses stand in signoff/pending.
+Sign-off measured 2.66% on VDD and 3.84% on VSS on the layout of this grid
+(runs/2026-12-23_ir_dense_grid.rst). All macros are under 3% (2.78% worst),
+and the VSS miss is at the pt_in port buffers at the west end of the top row
+of the channel between prefix_bank[4] and prefix_bank[5], 32 um from the
+nearest VSS bump row, where the rails run 2.7 um to their first VSS strap. A
+phase of 0.74 um or more would feed that end, but gives the FIFO macros fewer
+VDD straps, which took them to 3.3 to 3.5% in the grid trials. The miss stands
+in signoff/pending.
 
 Vt policy
 ---------
