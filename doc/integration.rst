@@ -9,9 +9,9 @@ holds 22 SRAM macros. Function and registers are in the interface
 specification (doc/interface.rst), and the floorplan, clocking and budgets in
 the design plan (doc/plan.rst).
 
-The block is not signed off. The whole sign-off run on the routed layout of
-the flow of commit ff10cc2 passed every check but static IR drop, which is
-open in ``signoff/pending`` (runs/2026-12-22_signoff_second.rst). Measured
+The block is not signed off. The whole sign-off runs on the routed layouts
+of commit af94f46 passed every check but static IR drop on ``VSS``, which is
+open in ``signoff/pending`` (runs/2026-12-23_ir_dense_grid.rst). Measured
 figures below name their commit and run record.
 
 Revisions
@@ -36,11 +36,12 @@ sign-off configuration         signoff/ahlen_gw.toml             signoff/ahlen_g
 hand-off views                 ``make handoff``, build/handoff/  ``make handoff-eco``, build/handoff-eco/
 =============================  ================================  ===========================================
 
-On the base of the ff10cc2 flow the ECO (commit 83ef64b) moved the 513
-``pt_out`` pins 54.72 um east, to x 165.184 to 219.872 um, changed no cell,
-and routed 570 nets again. At its budgets sign-off reads setup +78.2 ps and
-hold +6.5 ps over both modes and all corners, and its netlist is proved
-equal to the RTL (runs/2026-12-22_eco.rst).
+On the base of af94f46 the ECO moved the 513 ``pt_out`` pins 54.72 um east,
+to x 165.184 to 219.872 um, changed no cell, and routed 588 nets again. At its
+budgets sign-off reads setup +58.6 ps and hold +9.9 ps over both modes and all
+corners, and its netlist is proved equal to the RTL
+(runs/2026-12-23_ir_dense_grid.rst; the first ECO run is
+runs/2026-12-22_eco.rst).
 
 Ports and pins
 --------------
@@ -130,9 +131,9 @@ more on the four handshake inputs. These inputs fan out into the ingress
 credits, the hold selects of about 600 egress flops and the clock gates at
 the port columns, and the ECO may not touch flops or clock gates. The base
 layout therefore has to leave the ECO its 100 ps on them. On the routed
-layout of ff10cc2 at the ECO's budgets they had 200.3 ps (``m_axis_tready``),
-204.2 ps (``s_axis_tvalid``), 219.5 ps (``s_axis_tlast``) and 206.1 ps
-(``pt_in_valid``), and every other port at least 83.8 ps (``make
+layout of af94f46 at the ECO's budgets they had 193.4 ps (``m_axis_tready``),
+179.0 ps (``s_axis_tvalid``), 192.5 ps (``s_axis_tlast``) and 195.8 ps
+(``pt_in_valid``), and every other port at least 78.5 ps (``make
 eco-ports-routed``).
 
 In ``shift`` every stream, pass-through and scan port has 5,000 ps, half the
@@ -177,7 +178,7 @@ vertical strip of flops each, running south and back north so that both ends
 lie near the scan pins. The scan flops (SDFH) have only QN, so a chain with
 an odd number of flops shifts out the complement of what went in. The chain
 list build/layout/scan_chains.txt gives each chain's length and parity. The
-routed netlist of ff10cc2 has 12,113 flops in chains of 757 and 758, and the
+routed netlist of af94f46 has 12,113 flops in chains of 757 and 758, and the
 shift simulation passes through every chain (``make scan-shift``). A buffer
 stands between each scan port and its chain end. The ECO keeps the flops, so its chains
 are meant to stay the same.
@@ -233,14 +234,14 @@ Estimates from the SRAM views
 only, so the SDC gives them twice the cells' derate. Every figure that rests
 on them is an estimate:
 
-- setup +109.1 ps and hold +6.1 ps over both modes and all corners (ff10cc2,
-  runs/2026-12-22_signoff_second.rst), as far as their paths start or end at
+- setup +95.6 ps and hold +9.9 ps over both modes and all corners (af94f46,
+  runs/2026-12-23_ir_dense_grid.rst), as far as their paths start or end at
   a macro
 - hold into the macros at FF, 13.6 ps worst (fddf28f,
   runs/2026-12-22_first_full_pass.rst)
-- power, 159.09 mW on the workload, and the IR drop above, since the macros'
-  power is what their Liberty gives plus the limits' figures (ff10cc2,
-  runs/2026-12-22_signoff_second.rst)
+- power, 159.05 mW on the workload, and the IR drop above, since the macros'
+  power is what their Liberty gives plus the limits' figures (af94f46,
+  runs/2026-12-23_ir_dense_grid.rst)
 
 The block's Liberty models read the same typical macro views at every
 corner, but their port arcs pass only port flops and buffers.
@@ -269,9 +270,9 @@ SDC       ahlen_gw.sdc, ahlen_gw_shift.sdc  copies of the two mode files
 Each Liberty model is written on its corner's SPEF from the functional SDC
 without its driving cells. The check (check.rpt) reads every model with the
 timer and holds the ports of every view to the RTL's, and the GDS to the LEF.
-``make handoff`` passed on the layout of ff10cc2, with a clock to output (mean
-of the first table entries) of 551.2 ps at SS, 407.5 ps at TT and 325.4 ps at
-FF (runs/2026-12-22_signoff_second.rst). ``make handoff-eco`` passed on the
-ECO of 83ef64b, with 576.3 ps, 424.1 ps and 337.6 ps. The ECO's views carry
+``make handoff`` passed on the layout of af94f46, with a clock to output (mean
+of the first table entries) of 516.4 ps at SS, 381.0 ps at TT and 303.7 ps at
+FF. ``make handoff-eco`` passed on its ECO, with 542.5 ps, 398.3 ps and
+316.5 ps (runs/2026-12-23_ir_dense_grid.rst). The ECO's views carry
 the ECO's constraints (constraints/ahlen_gw_eco_func.sdc and
 constraints/ahlen_gw_eco_shift.sdc).

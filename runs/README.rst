@@ -148,3 +148,23 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-23_release_1_0.rst
+   * - denser M9, M8 over the FIFO macros: grid trials and routing trials
+     - af94f46 and seven earlier settings
+     - global route, stopped on one or two tracks of overflow in six layouts; routed in two
+     - +27.4 and +67.9 (flow, the two routed)
+     - 0
+     - +10.5 FF (flow)
+     - 1 or 2 tracks until the layer adjustments of af94f46, then 0
+     - 0 (router)
+     - 53,782
+     - 2026-12-23_ir_dense_grid.rst
+   * - whole sign-off runs of both revisions on the dense grid
+     - af94f46
+     - sign-off; base: ir failed on a stale VDD row, then OPEN (VSS) with the pending list of af94f46; ECO OPEN (ir)
+     - +95.6 base, +58.6 ECO (sign-off)
+     - 0
+     - +9.9 base, +9.9 ECO
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-23_ir_dense_grid.rst

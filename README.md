@@ -10,9 +10,9 @@ in arrival order. It also carries a 513-bit pass-through bus from the ingress
 pipeline to the traffic manager. The block holds 22 SRAM macros and is
 implemented flat.
 
-<img src="runs/2026-12-22_signoff_second_routed.png" width="480" alt="routed ahlen_gw">
+<img src="runs/2026-12-23_ir_dense_grid_routed.png" width="480" alt="routed ahlen_gw">
 
-The picture is the routed block of commit ff10cc2: the table macros along the
+The picture is the routed block of commit af94f46: the table macros along the
 north edge in face-to-face pairs, the delay FIFO macros in the datapath band,
 ingress pins on the west edge, egress pins on the east edge and the
 pass-through bus from north to south.
@@ -23,18 +23,18 @@ The block is **not signed off**. Two revisions are delivered: the base and
 the I/O ECO (moved `pt_out` pins, 500 ps ingress and 550 ps egress budgets),
 which is a script on the routed base (`make eco`, doc/integration.rst).
 
-The whole sign-off run on the routed layout of the flow of commit ff10cc2
-ended **SIGNOFF OPEN**: 28 checks passed and one is open, the static IR drop
-(10.93% on VDD and 11.01% on VSS at the delay FIFO macros, limit 3%;
-runs/2026-12-22_signoff_second.rst). The run wrote `runs/signoff.csv`, which
-later runs are compared with. The drop stands in `signoff/pending` with its
-cause: sign-off draws 10.1 mA through each 64x64 macro (the limits' 1.5 mW on
-top of its Liberty power of 5.6 mW, where the requirements take 1.5 mW), and
-the grid feeds it through one or two M9 straps from one end. M8 straps over
-the lookup banks took the drop from 21.4% to this figure; the other grid
-changes that were tried are in runs/2026-12-22_ir_drop_grid.rst. The
-`lock_macro_power` row records that the locked macro power differs from the
-requirements.
+The whole sign-off runs on the layouts of commit af94f46 passed every check
+but static IR drop, which is open on VSS only: 3.84% (26.9 mV) at the
+`pt_in` port buffers in the top row of the channel between `prefix_bank[4]`
+and `prefix_bank[5]`, where the rails run 2.7 um to their first VSS strap,
+32 um from the nearest VSS bump row. VDD drops 2.66% and every macro less
+than 3% (runs/2026-12-23_ir_dense_grid.rst). The grid got there from 10.93%
+and 11.01% by denser M9 straps, M8 over the FIFO macros and the straps'
+phase; the earlier grids are in runs/2026-12-22_ir_drop_grid.rst. The miss
+stands in `signoff/pending` with its cause. The `lock_macro_power` row records
+that the locked macro power (the limits' 3.0 and 1.5 mW on top of the
+macros' Liberty power) differs from the requirements, which take 3 and
+1.5 mW per macro in all.
 
 **RTL freeze**: the RTL is frozen at commit 447bc85 (doc/plan.rst, "RTL freeze
 and outline"). The floorplan takes the frozen die (330.357 x 166.259 um,
@@ -42,46 +42,47 @@ die_area_um2 54,925, held by the specification's goal) and core (328.158 x
 163.890 um, 53,782 um2) as given.
 
 Figures come from the commit and run named in each row. "Sign-off run" is the
-whole run of runs/2026-12-22_signoff_second.rst on the layout of ff10cc2.
+whole run `signoff run signoff/ahlen_gw.toml --record` on the layout of
+af94f46 (runs/2026-12-23_ir_dense_grid.rst), which wrote the base's row of
+`runs/signoff.csv`.
 
 | target (the specification's) | base | commit, run |
 | --- | --- | --- |
-| throughput at least 500 Mpps (`bench_mpps`) | 500 | ff10cc2, sign-off run |
-| latency at most 15 cycles (`bench_latency_cycles`) | 14 | ff10cc2, sign-off run |
-| bench, coverage, mutants, gate-level bench | pass | ff10cc2, sign-off run |
-| setup and hold, both modes, SS/TT/FF, extracted | setup +109.1 ps, hold +6.1 ps | ff10cc2, sign-off run |
-| slew, capacitance, fanout, port buffers | pass (12 slew misses and one port before) | ff10cc2, sign-off run; runs/2026-12-22_port_buffers_routed_repair.rst |
-| routing, DRC, LVS by tracing | pass; router and route check 0 violations | ff10cc2, sign-off run |
-| static IR drop at most 3% | 10.93% VDD, 11.01% VSS at the FIFO macros; banks 4.75% / 4.23%, cells 3.09% / 3.99% (open) | ff10cc2, runs/2026-12-22_ir_drop_grid.rst |
-| power on the workload | 159.09 mW | ff10cc2, sign-off run |
-| global route with no overflow | 0 after repair | ff10cc2, `make route` |
-| handshake ports at the ECO budgets, 100 ps of slack | 200.3 ps worst (`m_axis_tready`), routed and extracted | ff10cc2, `make eco-ports-routed` |
-| outline 2:1, frozen die and core | die 330.357 x 166.259 um, 52.07% starting utilization | ff10cc2, `make check-floorplan` |
-| about 48,000 placed standard cells | 51,743 routed: 24,963 logic, 13,876 buffers (10,565 from hold repair, 2,244 port buffers), 11,452 inverters, 549 ties, 194 clock gates, 709 clock tree; taps and fill apart; 34,214 synthesized | ff10cc2, `make check-cells` |
-| SLVT at most 25% of cells | 0.7% (routed netlist) | ff10cc2, `make check-cells` |
-| scan: 16 chains balanced within one flop, shift | 16 chains of 757 and 758 flops, 12,113 flops; shift passes on the routed netlist | ff10cc2, `make check-floorplan`, `make scan-shift` |
-| four-state run, no control output unknown after reset | pass | ff10cc2, `make xcheck` |
-| hand-off views | built and checked (LEF, pins, netlist, SDC, Liberty and SPEF at SS/TT/FF, GDS) | ff10cc2, `make handoff` |
-| planted faults of the own checks | 6 of 6 caught | ff10cc2, sign-off run |
+| throughput at least 500 Mpps (`bench_mpps`) | 500 | af94f46, sign-off run |
+| latency at most 15 cycles (`bench_latency_cycles`) | 14 | af94f46, sign-off run |
+| bench, coverage, mutants, gate-level bench | pass | af94f46, sign-off run |
+| setup and hold, both modes, SS/TT/FF, extracted | setup +95.6 ps, hold +9.9 ps | af94f46, sign-off run |
+| slew, capacitance, fanout, port buffers | pass | af94f46, sign-off run |
+| routing, DRC, LVS by tracing | pass; router and route check 0 violations | af94f46, sign-off run |
+| static IR drop at most 3% | VDD 2.66%; VSS 3.84% at the `pt_in` port buffers (open); macros at most 2.78% | af94f46, sign-off run |
+| power on the workload | 159.05 mW | af94f46, sign-off run |
+| global route with no overflow | 0 after repair | af94f46, `make route` |
+| handshake ports at the ECO budgets, 100 ps of slack | 179.0 ps worst (`s_axis_tvalid`), routed and extracted | af94f46, `make eco-ports-routed` |
+| outline 2:1, frozen die and core | die 330.357 x 166.259 um, 52.07% starting utilization | af94f46, `make check-floorplan` |
+| about 48,000 placed standard cells | 51,813 routed: 24,965 logic, 13,901 buffers (10,511 from hold repair, 2,243 port buffers), 11,463 inverters, 549 ties, 194 clock gates, 741 clock tree; taps and fill apart; 34,214 synthesized | af94f46, `make check-cells` |
+| SLVT at most 25% of cells | 0.2% (routed netlist) | af94f46, `make check-cells` |
+| scan: 16 chains balanced within one flop, shift | 16 chains of 757 and 758 flops, 12,113 flops; shift passes on the routed netlist | af94f46, `make check-floorplan`, `make scan-shift` |
+| four-state run, no control output unknown after reset | pass | af94f46, `make xcheck` |
+| hand-off views | built and checked (LEF, pins, netlist, SDC, Liberty and SPEF at SS/TT/FF, GDS) | af94f46, `make handoff` |
+| planted faults of the own checks | 6 of 6 caught | af94f46, sign-off run |
 
 ECO revision (targets of its own: 500 ps in on `s_axis_*`, 550 ps out on
 `m_axis_*`, `pt_out_*` in the east half of the south edge, at most 3% of the
-instances changed). "ECO run" is the whole run of runs/2026-12-22_eco.rst,
-which passed 29 checks, left `ir` open (the base's grid) and failed `record`
-only because no row had been recorded for the ECO yet. In the release run of
-bc92586 (runs/2026-12-23_release_1_0.rst) the ECO passed 30 checks, the
-record check among them, with the same figures and only `ir` open.
+instances changed). "ECO run" is the whole run `signoff run
+signoff/ahlen_gw_eco.toml --record` on the ECO of the base of af94f46
+(runs/2026-12-23_ir_dense_grid.rst), which passed 29 checks with only `ir`
+open and wrote the ECO's row of `runs/signoff.csv`.
 
 | target | ECO | commit, run |
 | --- | --- | --- |
-| pins moved, every other pin unchanged | 513 `pt_out` pins 54.72 um east, to x 165.184 to 219.872 um; 4,823 checks pass | 83ef64b, `make eco-check` |
-| instances added, resized or moved, at most 3% | 0 added, 0 resized, 0 moved, 0 removed; 570 nets routed again | 83ef64b, ECO run |
-| setup and hold at the ECO's budgets, both modes, SS/TT/FF | setup +78.2 ps, hold +6.5 ps | 83ef64b, ECO run |
-| slew, capacitance, fanout, port buffers | pass | 83ef64b, ECO run |
-| netlist equal to the unchanged RTL | proved (equiv, rtl, `make eco-equiv`) | 83ef64b, ECO run |
-| static IR drop at most 3% | 10.93% VDD, 11.02% VSS (the base's grid, open) | 83ef64b, ECO run |
-| routing, DRC, LVS by tracing | pass | 83ef64b, ECO run |
-| hand-off views | built and checked | 83ef64b, `make handoff-eco` |
+| pins moved, every other pin unchanged | 513 `pt_out` pins 54.72 um east, to x 165.184 to 219.872 um; 4,823 checks pass | af94f46, `make eco-check` |
+| instances added, resized or moved, at most 3% | 0 added, 0 resized, 0 moved, 0 removed; 588 nets routed again | af94f46, ECO run |
+| setup and hold at the ECO's budgets, both modes, SS/TT/FF | setup +58.6 ps, hold +9.9 ps | af94f46, ECO run |
+| slew, capacitance, fanout, port buffers | pass | af94f46, ECO run |
+| netlist equal to the unchanged RTL | proved (equiv, rtl, `make eco-equiv`) | af94f46, ECO run |
+| static IR drop at most 3% | VDD passes; VSS 3.84%, the base's miss (open) | af94f46, ECO run |
+| routing, DRC, LVS by tracing | pass | af94f46, ECO run |
+| hand-off views | built and checked | af94f46, `make handoff-eco` |
 
 Open items stand in `signoff/pending`. The locked limits give the planned
 size of 48,000 cells, and both sign-off's size check and the own cell check
@@ -98,6 +99,11 @@ best routed database, as the requirements allow for a listed miss. The run
 rebuilt the layouts of the sign-off and ECO records byte for byte. An earlier
 release run (runs/2026-12-22_release_make_signoff.rst) failed the ECO's
 record check, whose recorded row then lacked one figure.
+
+Main has moved on since release 1.0: commit af94f46 changed the power grid,
+which took the static drop from 11.01% to 3.84% (VSS) and passes VDD. Its
+figures come from whole sign-off runs of both revisions, not yet from a
+`make signoff` run on a clean checkout.
 
 ## Building and testing
 
