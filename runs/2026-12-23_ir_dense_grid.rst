@@ -150,6 +150,11 @@ that row end, and the same cells dropped 18.9 mV (2.7%). A phase of 0.74 um
 or more feeds the end, but gives the FIFO macros fewer VDD straps (3.3% to
 3.5% in the trials). A trial that gave tapcell an x halo of 0.5 um left
 the rows where they were, since they end at the macros' placement halo, and
-the drop was the same. Rows that reach under the halo, or a channel whose
-ends fall on the strap grid, are the next ideas. The row stays in
+the drop was the same. A second trial gave the banks a placement halo of
+0.5 um at their sides (and their grid the same halo), so that the rows start
+at 153.90 um under the strap; the cells then moved, and the clock tree stage
+stopped with two macros clocked outside their 30 to 40 ps window, so its drop
+was not measured. Rows under the halo with the clock tree's macro windows
+rebalanced, or a channel whose ends fall on the strap grid, are the next
+ideas. The row stays in
 ``signoff/pending``.

@@ -168,3 +168,13 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-23_ir_dense_grid.rst
+   * - release 1.1, ``make signoff`` on a clean checkout
+     - 5c2221e
+     - both revisions to GDS, own checks, both sign-off runs; base OPEN (ir), ECO OPEN (ir)
+     - +95.6 base, +58.6 ECO (sign-off)
+     - 0
+     - +9.9 base, +9.9 ECO
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-23_release_1_1.rst

@@ -90,7 +90,14 @@ hold the synthesized netlist to 1.5 times that (72,000).
 
 ## Release
 
-**Release 1.0 is commit bc92586.** `make signoff` on a clean clone of it
+**Release 1.1 is commit 5c2221e.** `make signoff` on a clean clone of it
+(runs/2026-12-23_release_1_1.rst, 108 minutes) passed every build step and
+own check in both revisions, rebuilt the layouts of the records byte for
+byte, and both sign-off runs ended SIGNOFF OPEN with their record checks
+passing and only the VSS drop open, as `signoff/pending` lists it. The block
+is not signed off.
+
+Release 1.0 is commit bc92586. `make signoff` on a clean clone of it
 (runs/2026-12-23_release_1_0.rst) passed every build step and own check in
 both revisions, and both sign-off runs ended SIGNOFF OPEN with only the
 static IR drop open, the miss that `signoff/pending` lists with its figure,
@@ -100,10 +107,8 @@ rebuilt the layouts of the sign-off and ECO records byte for byte. An earlier
 release run (runs/2026-12-22_release_make_signoff.rst) failed the ECO's
 record check, whose recorded row then lacked one figure.
 
-Main has moved on since release 1.0: commit af94f46 changed the power grid,
-which took the static drop from 11.01% to 3.84% (VSS) and passes VDD. Its
-figures come from whole sign-off runs of both revisions, not yet from a
-`make signoff` run on a clean checkout.
+Release 1.1 differs from it in the power grid of af94f46, which took the
+static drop from 11.01% to 3.84% (VSS) and passes VDD.
 
 ## Building and testing
 
@@ -121,10 +126,10 @@ margin at the ECO's budgets), builds the base's hand-off views, runs the ECO
 runs `signoff run` on signoff/ahlen_gw.toml and signoff/ahlen_gw_eco.toml,
 one after the other. Every step runs even when an earlier one fails, and the
 target fails unless every step passes and both runs end in SIGNOFF PASS. From
-an empty build/ it took 92 to 103 minutes on this machine: about 15 for the
+an empty build/ it took 92 to 108 minutes on this machine: about 15 for the
 layouts, the ECO, the hand-off views and the checks at four layout threads,
-and 40 to 45 for each sign-off run at eight threads (`SIGNOFF_JOBS`),
-runs/2026-12-23_release_1_0.rst. While IR drop is open it fails on that.
+and 40 to 50 for each sign-off run at eight threads (`SIGNOFF_JOBS`),
+runs/2026-12-23_release_1_1.rst. While IR drop is open it fails on that.
 
 Other targets: `make place` (through placement repair), `make cts`, `make route`
 (to the routed database), `make gds`, `make pictures`, `make picture`,
