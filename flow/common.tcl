@@ -522,3 +522,40 @@ proc write_gcell_usage {file_name} {
   }
   close $out
 }
+
+# Removes a net that nothing reads any more, and the cells that only drove it.
+proc remove_unloaded {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    set driving 0
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other isSpecial]} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set driving 1
+      } else {
+        lappend inputs $other
+      }
+    }
+    if {$driving} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    foreach other $inputs {
+      remove_unloaded $other
+    }
+  }
+}

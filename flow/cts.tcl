@@ -315,6 +315,135 @@ dict for {inst chain} $chains {
 read_tree_constraints
 estimate_parasitics -placement
 
+# SCAN ORDER BY CLOCK LEAF
+# The chains were stitched by place, before there was a tree. A shift path
+# between flops on two leaves of the tree carries the skew between them, and
+# hold repair padded such paths with delay cells; paths within one leaf needed
+# none. Each chain now keeps its flops and its two ends, and visits its other
+# flops leaf by leaf: the leaves in the order of their flops' mean position in
+# the placed order, and the flops of a leaf in that order.
+proc clock_net_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    stage_error "[$inst getName] has no clock"
+  }
+  return [$net getName]
+}
+
+proc read_chain_list {file_name} {
+  set block [ord::get_db_block]
+  set chains {}
+  set chain_file [open $file_name]
+  foreach line [split [read $chain_file] "\n"] {
+    if {[regexp {^chain (\d+) (\S+) (\S+) } $line -> index scan_in scan_out]} {
+      lappend chains [list $index $scan_in $scan_out {}]
+    } elseif {[regexp {^  (\S+)$} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        stage_error "$file_name: no flop $name"
+      }
+      set chain [lindex $chains end]
+      lset chains end 3 [concat [lindex $chain 3] [list $inst]]
+    } elseif {$line ne ""} {
+      stage_error "$file_name: unread line '$line'"
+    }
+  }
+  close $chain_file
+  return $chains
+}
+
+# Shift paths of the chains that join two flops on different clock nets.
+proc leaf_crossings {chains} {
+  set crossings 0
+  foreach chain $chains {
+    set previous ""
+    foreach inst [lindex $chain 3] {
+      set net [clock_net_of $inst]
+      if {$previous ne "" && $net ne $previous} {
+        incr crossings
+      }
+      set previous $net
+    }
+  }
+  return $crossings
+}
+
+set stitched_chains [read_chain_list $layout_dir/scan_chains.txt]
+set crossings_before [leaf_crossings $stitched_chains]
+set ordered_chains {}
+set old_nets {}
+foreach chain $stitched_chains {
+  lassign $chain index scan_in scan_out flops
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set first_leaf [clock_net_of $first]
+  set last_leaf [clock_net_of $last]
+  set members [dict create]
+  set position_sum [dict create]
+  set position 0
+  foreach inst [lrange $flops 1 end-1] {
+    set leaf [clock_net_of $inst]
+    dict lappend members $leaf $inst
+    dict incr position_sum $leaf $position
+    incr position
+  }
+  set ranked {}
+  dict for {leaf insts} $members {
+    set mean [expr {double([dict get $position_sum $leaf]) / [llength $insts]}]
+    if {$leaf eq $first_leaf} {
+      set mean -1.0
+    } elseif {$leaf eq $last_leaf} {
+      set mean 1e9
+    }
+    lappend ranked [list $mean $leaf]
+  }
+  set order [list $first]
+  foreach entry [lsort -real -index 0 $ranked] {
+    set order [concat $order [dict get $members [lindex $entry 1]]]
+  }
+  lappend order $last
+  if {[llength $order] != [llength $flops] || [llength [lsort -unique $order]] != [llength $flops]} {
+    stage_error "chain $index: the new order does not hold each flop once"
+  }
+  # Each flop's scan input takes the inverted output of the flop before it,
+  # straight from that flop; buffers that fed only scan inputs go.
+  set previous_output [[$first findITerm QN] getNet]
+  foreach inst [lrange $order 1 end] {
+    set scan_input [$inst findITerm SI]
+    set old [$scan_input getNet]
+    if {$old ne $previous_output} {
+      lappend old_nets [$old getName]
+      $scan_input disconnect
+      $scan_input connect $previous_output
+    }
+    set previous_output [[$inst findITerm QN] getNet]
+    if {$previous_output eq "NULL"} {
+      stage_error "[$inst getName] has no QN net"
+    }
+  }
+  lappend ordered_chains [list $index $scan_in $scan_out $order]
+}
+foreach name [lsort -unique $old_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    remove_unloaded $net
+  }
+}
+set crossings_after [leaf_crossings $ordered_chains]
+
+set list_file [open $layout_dir/scan_chains_tree.txt w]
+foreach chain $ordered_chains {
+  lassign $chain index scan_in scan_out flops
+  set length [llength $flops]
+  puts $list_file "chain $index $scan_in $scan_out flops $length inversions $length parity [expr {$length % 2 ? "odd" : "even"}]"
+  foreach inst $flops {
+    puts $list_file "  [$inst getName]"
+  }
+}
+close $list_file
+report_to $stage [list puts "scan order: shift paths between two clock nets $crossings_before before, $crossings_after after"]
+estimate_parasitics -placement
+
 # REPAIR AT BOTH CORNERS
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin

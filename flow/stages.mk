@@ -88,10 +88,11 @@ $(LAYOUT_DIR)/congestion.rpt: $(LAYOUT_DIR)/7_repair.odb flow/congestion.tcl $(F
 congestion: $(LAYOUT_DIR)/congestion.rpt
 
 # CLOCK TREE
-$(LAYOUT_DIR)/8_cts.sha256: $(LAYOUT_DIR)/7_repair.odb FORCE
-	$(call input_stamp,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/cts.tcl,$(PNR_RUN) $(CTS_ARGS))
+# The stage orders the scan chains anew by clock leaf and lists them again.
+$(LAYOUT_DIR)/8_cts.sha256: $(LAYOUT_DIR)/7_repair.odb $(LAYOUT_DIR)/scan_chains.txt FORCE
+	$(call input_stamp,$< $(LAYOUT_DIR)/scan_chains.txt $(FUNC_SDC) $(FLOW_SCRIPTS) flow/cts.tcl,$(PNR_RUN) $(CTS_ARGS))
 
-$(LAYOUT_DIR)/8_cts.odb $(LAYOUT_DIR)/8_cts.def &: $(LAYOUT_DIR)/8_cts.sha256
+$(LAYOUT_DIR)/8_cts.odb $(LAYOUT_DIR)/8_cts.def $(LAYOUT_DIR)/scan_chains_tree.txt &: $(LAYOUT_DIR)/8_cts.sha256
 	$(call layout_stage,8_cts,flow/cts.tcl)
 
 cts: $(LAYOUT_DIR)/8_cts.odb

@@ -6,6 +6,9 @@ CELL_MODELS := $(CHECKS_DIR)/cells.v
 MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_64x64.sv
 LAYOUT_NETLIST := $(CHECKS_DIR)/layout.v
 CHECK_DEF := $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/7_repair.def)
+# The clock tree stage orders the chains anew; a placed layout keeps the
+# order of the stitching.
+CHECK_CHAINS := $(if $(wildcard $(LAYOUT_DIR)/final.def),$(LAYOUT_DIR)/scan_chains_tree.txt,$(LAYOUT_DIR)/scan_chains.txt)
 PLANNED_CELLS := 48000
 
 .PHONY: scan-shift xcheck check-cells
@@ -24,8 +27,8 @@ $(LAYOUT_NETLIST): $(LAYOUT_NETLIST).sha256
 	  || { tail -20 $(CHECKS_DIR)/layout_netlist.log; exit 1; }
 
 # SCAN SHIFT
-scan-shift: $(LAYOUT_NETLIST) $(CELL_MODELS) $(LAYOUT_DIR)/scan_chains.txt
-	$(PYTHON) scripts/scan_shift.py --netlist $(LAYOUT_NETLIST) --chains $(LAYOUT_DIR)/scan_chains.txt \
+scan-shift: $(LAYOUT_NETLIST) $(CELL_MODELS) $(CHECK_CHAINS)
+	$(PYTHON) scripts/scan_shift.py --netlist $(LAYOUT_NETLIST) --chains $(CHECK_CHAINS) \
 	  --cells $(CELL_MODELS) --models $(MACRO_MODELS) --bench tb/ahlen_gw_scan_tb.sv \
 	  --work $(CHECKS_DIR)/scan -- $(SCAN_SIM)
 
