@@ -88,10 +88,10 @@ needs = ["build/layout/7_repair.def"]
 
 [[fault]]
 name = "scan_chain_order"
-build = "python3 tests/faults/damage.py swap-flops build/layout/scan_chains.txt --chain 3 --place 100"
-command = "make scan-shift -o build/layout/7_repair.def -o build/layout/final.def -o build/layout/scan_chains.txt"
+build = "python3 tests/faults/damage.py swap-flops build/layout/scan_chains_tree.txt --chain 3 --place 100"
+command = "make scan-shift -o build/layout/final.def -o build/layout/scan_chains_tree.txt"
 says = "FAIL: chain 3:"
-needs = ["build/layout/7_repair.def", "build/layout/scan_chains.txt"]
+needs = ["build/layout/final.def", "build/layout/scan_chains_tree.txt"]
 
 [[fault]]
 patch = "tests/faults/egress_valid_reset.patch"
