@@ -9,10 +9,12 @@ holds 22 SRAM macros. Function and registers are in the interface
 specification (doc/interface.rst), and the floorplan, clocking and budgets in
 the design plan (doc/plan.rst).
 
-The block is not signed off. The whole sign-off runs on the routed layouts
-of commit af94f46 passed every check but static IR drop on ``VSS``, which is
-open in ``signoff/pending`` (runs/2026-12-23_ir_dense_grid.rst). Measured
-figures below name their commit and run record.
+On the routed layouts of commit fb6946f the ECO's whole sign-off run ended
+SIGNOFF PASS, and the base's passed every check but its planted-fault check,
+whose stale scan fault was then moved to the routed chain list (c08f0d1) and
+passed alone (runs/2026-12-23_port_buffers_scan_order.rst). Only the
+``lock_macro_power`` row stands in ``signoff/pending``.
+Measured figures below name their commit and run record.
 
 Revisions
 ---------
@@ -36,11 +38,11 @@ sign-off configuration         signoff/ahlen_gw.toml             signoff/ahlen_g
 hand-off views                 ``make handoff``, build/handoff/  ``make handoff-eco``, build/handoff-eco/
 =============================  ================================  ===========================================
 
-On the base of af94f46 the ECO moved the 513 ``pt_out`` pins 54.72 um east,
-to x 165.184 to 219.872 um, changed no cell, and routed 588 nets again. At its
-budgets sign-off reads setup +58.6 ps and hold +9.9 ps over both modes and all
-corners, and its netlist is proved equal to the RTL
-(runs/2026-12-23_ir_dense_grid.rst; the first ECO run is
+On the base of fb6946f the ECO moved the 513 ``pt_out`` pins 54.72 um east,
+to x 165.184 to 219.872 um, changed one cell, and routed 515 nets again. At
+its budgets sign-off reads setup +54.2 ps and hold +11.2 ps over both modes
+and all corners, and its netlist is proved equal to the RTL
+(runs/2026-12-23_port_buffers_scan_order.rst; the first ECO run is
 runs/2026-12-22_eco.rst).
 
 Ports and pins
@@ -131,9 +133,9 @@ more on the four handshake inputs. These inputs fan out into the ingress
 credits, the hold selects of about 600 egress flops and the clock gates at
 the port columns, and the ECO may not touch flops or clock gates. The base
 layout therefore has to leave the ECO its 100 ps on them. On the routed
-layout of af94f46 at the ECO's budgets they had 193.4 ps (``m_axis_tready``),
-179.0 ps (``s_axis_tvalid``), 192.5 ps (``s_axis_tlast``) and 195.8 ps
-(``pt_in_valid``), and every other port at least 78.5 ps (``make
+layout of fb6946f at the ECO's budgets they had 137.1 ps (``m_axis_tready``),
+136.8 ps (``s_axis_tvalid``), 192.6 ps (``s_axis_tlast``) and 185.4 ps
+(``pt_in_valid``), and every other port at least 66.7 ps (``make
 eco-ports-routed``).
 
 In ``shift`` every stream, pass-through and scan port has 5,000 ps, half the
@@ -175,13 +177,17 @@ the chains shift.
 There are 16 chains, from ``scan_in[k]`` to ``scan_out[k]``, balanced within
 one flop. flow/scan_stitch.tcl stitches them after global placement, one
 vertical strip of flops each, running south and back north so that both ends
-lie near the scan pins. The scan flops (SDFH) have only QN, so a chain with
-an odd number of flops shifts out the complement of what went in. The chain
-list build/layout/scan_chains.txt gives each chain's length and parity. The
-routed netlist of af94f46 has 12,113 flops in chains of 757 and 758, and the
-shift simulation passes through every chain (``make scan-shift``). A buffer
-stands between each scan port and its chain end. The ECO keeps the flops, so its chains
-are meant to stay the same.
+lie near the scan pins (build/layout/scan_chains.txt). Once the clock tree is
+built, flow/cts.tcl orders each chain anew: it keeps the chain's flops and
+both ends and visits the others leaf by leaf, so that few shift paths join
+flops on two clock nets, and writes build/layout/scan_chains_tree.txt, the
+list of the routed layout. The scan flops (SDFH) have only QN, so a chain
+with an odd number of flops shifts out the complement of what went in; each
+list gives every chain's length and parity. The routed netlist of fb6946f
+has 12,113 flops in chains of 757 and 758, and the shift simulation passes
+through every chain in the order of the list (``make scan-shift``). A buffer
+stands between each scan port and its chain end. The ECO keeps the flops, so
+its chains are meant to stay the same.
 
 Supply
 ------
@@ -219,11 +225,12 @@ IR drop is judged on these assumptions:
   give, so it judges 5.83 mW and 7.07 mW per macro, 138 mW for the 22 macros
   and 159 mW in all.
 
-On the layout of this grid sign-off measured 2.66% on ``VDD`` (at a 64x64
-macro) and 3.84% on ``VSS`` (at the ``pt_in`` port buffers in the top row of
-the channel between ``prefix_bank[4]`` and ``prefix_bank[5]``); every macro is
-under 3%, 2.78% at worst (runs/2026-12-23_ir_dense_grid.rst). The ``VSS``
-miss is open. The first grid measured 10.93% and 11.01%
+On the layout of fb6946f sign-off measured 2.65% on ``VDD`` (at a 64x64
+macro) and 2.78% on ``VSS`` (at ``prefix_bank[0]``), and 1.47% and 2.31% at
+the standard cells (runs/2026-12-23_port_buffers_scan_order.rst). The same
+grid on af94f46 measured 3.84% on ``VSS`` at the ``pt_in`` port buffers,
+which stood packed into the top of one channel; they now stand beside their
+registers. The first grid measured 10.93% and 11.01%
 (runs/2026-12-22_ir_drop_grid.rst). A chip that feeds the block through its own grid rather than
 straight from bumps must count its own drop on top.
 
@@ -234,14 +241,14 @@ Estimates from the SRAM views
 only, so the SDC gives them twice the cells' derate. Every figure that rests
 on them is an estimate:
 
-- setup +95.6 ps and hold +9.9 ps over both modes and all corners (af94f46,
-  runs/2026-12-23_ir_dense_grid.rst), as far as their paths start or end at
-  a macro
+- setup +92.2 ps and hold +11.2 ps over both modes and all corners
+  (fb6946f, runs/2026-12-23_port_buffers_scan_order.rst), as far as their
+  paths start or end at a macro
 - hold into the macros at FF, 13.6 ps worst (fddf28f,
   runs/2026-12-22_first_full_pass.rst)
-- power, 159.05 mW on the workload, and the IR drop above, since the macros'
-  power is what their Liberty gives plus the limits' figures (af94f46,
-  runs/2026-12-23_ir_dense_grid.rst)
+- power, 158.62 mW on the workload, and the IR drop above, since the macros'
+  power is what their Liberty gives plus the limits' figures (fb6946f,
+  runs/2026-12-23_port_buffers_scan_order.rst)
 
 The block's Liberty models read the same typical macro views at every
 corner, but their port arcs pass only port flops and buffers.
@@ -270,9 +277,9 @@ SDC       ahlen_gw.sdc, ahlen_gw_shift.sdc  copies of the two mode files
 Each Liberty model is written on its corner's SPEF from the functional SDC
 without its driving cells. The check (check.rpt) reads every model with the
 timer and holds the ports of every view to the RTL's, and the GDS to the LEF.
-``make handoff`` passed on the layout of af94f46, with a clock to output (mean
-of the first table entries) of 516.4 ps at SS, 381.0 ps at TT and 303.7 ps at
-FF. ``make handoff-eco`` passed on its ECO, with 542.5 ps, 398.3 ps and
-316.5 ps (runs/2026-12-23_ir_dense_grid.rst). The ECO's views carry
+``make handoff`` passed on the layout of fb6946f, with a clock to output (mean
+of the first table entries) of 513.5 ps at SS, 379.9 ps at TT and 303.8 ps at
+FF. ``make handoff-eco`` passed on its ECO, with 539.5 ps, 397.2 ps and
+316.5 ps (runs/2026-12-23_port_buffers_scan_order.rst). The ECO's views carry
 the ECO's constraints (constraints/ahlen_gw_eco_func.sdc and
 constraints/ahlen_gw_eco_shift.sdc).

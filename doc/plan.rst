@@ -157,8 +157,10 @@ Reset).
 
 Full scan uses SDFH flops, which have QN only, so the chains invert. There are
 16 chains balanced within one flop, swapped in after the floorplan and
-stitched by location after global placement. At about 11,000 flops (our
-estimate) a chain holds about 690. ``scan_en`` gets its own buffer tree.
+stitched by location after global placement. Once the clock tree is built,
+each chain visits its flops leaf by leaf, so that a shift path rarely joins
+two leaves of the tree and needs no hold delay cells. At about 11,000 flops
+(our estimate) a chain holds about 690. ``scan_en`` gets its own buffer tree.
 
 Floorplan
 ---------
@@ -277,8 +279,10 @@ compare logic spreads over the channel's height, and global-route congestion
 in the channels is checked at every trial.
 
 The ``pt_in`` bus enters over the macro row on M5 and M7, which the macros do
-not block, is registered below the row and crosses the datapath band at right
-angles.
+not block, is registered and crosses the datapath band at right angles. In the
+layouts the placer puts most of stage 1's registers into the two channels
+under the middle of the pins, spread from y 110 to 160 um, and each port
+buffer stands beside the registers that it drives.
 
 Pins
 ~~~~
@@ -320,7 +324,7 @@ ports                 base budget    closed at  path inside the block
 ``s_axis_tready``     400 ps output  400 ps     flop, buffer, pin
 ``m_axis_*`` outputs  450 ps output  550 ps     flop, buffer, pin
 ``m_axis_tready``     450 ps input   450 ps     hold select of about 600 egress flops
-``pt_in_*``           500 ps input   500 ps     pin, buffer, 86 um of wire, stage 1
+``pt_in_*``           500 ps input   500 ps     pin, wire, buffer, stage 1
 ``pt_out_*``          500 ps output  500 ps     stage 2, up to 166 um of wire, pin
 ====================  =============  =========  =============================================
 
@@ -480,14 +484,19 @@ and 6.3 ohm per cut on V4 and V5, V6 and V7, and V8. A 0.99 um M9 strap has
   drops j r L^2 / 2 over that length, 0.1 mV for ordinary cells, but several
   mV under a cluster of port buffers.
 
-Sign-off measured 2.66% on VDD and 3.84% on VSS on the layout of this grid
-(runs/2026-12-23_ir_dense_grid.rst). All macros are under 3% (2.78% worst),
-and the VSS miss is at the pt_in port buffers at the west end of the top row
-of the channel between prefix_bank[4] and prefix_bank[5], 32 um from the
-nearest VSS bump row, where the rails run 2.7 um to their first VSS strap. A
-phase of 0.74 um or more would feed that end, but gives the FIFO macros fewer
-VDD straps, which took them to 3.3 to 3.5% in the grid trials. The miss stands
-in signoff/pending.
+- Port buffers: ``buffer_ports`` puts a buffer on its pin, and the pins of
+  ``pt_in`` lie over the lookup row, where no row is free. Legalization
+  then packed 304 of their buffers, with two macro clock drivers, into the
+  top 4 um of one 11 um channel: 0.38 mW where a channel's 2 um band
+  otherwise draws 10 to 35 uW. That put 7 mV on top of the mesh's 19 mV.
+  The flow now places each such buffer beside the registers that it drives,
+  which stand spread down the channels (flow/detail_place.tcl).
+
+Sign-off measured 2.66% on VDD and 3.84% on VSS on the layout of af94f46
+(runs/2026-12-23_ir_dense_grid.rst), the VSS miss at those port buffers. With
+the buffers beside their registers, the layout of fb6946f drops 2.65% (VDD,
+``u_fifo_bank6``) and 2.78% (VSS, ``prefix_bank[0]``), the standard cells
+1.47% and 2.31% (runs/2026-12-23_port_buffers_scan_order.rst).
 
 Vt policy
 ---------

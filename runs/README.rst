@@ -178,3 +178,33 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-23_release_1_1.rst
+   * - port buffers of ``pt_in`` below the lookup row (trial, IR)
+     - af94f46 with the buffers moved under their pins, below the row
+     - routed; ``signoff run --only ir``
+     - +63.1 (flow)
+     - 0
+     - +10.5 FF (flow)
+     - 0; the channels' fullest cuts up by 40 to 54 nets
+     - 0 (router)
+     - 53,782
+     - 2026-12-23_port_buffers_scan_order.rst
+   * - port buffers beside their loads; scan order by clock leaf (trials)
+     - b6b0c91, and the above with the scan order
+     - routed (b6b0c91); global route, stopped on 1 track (below-row buffers with the scan order)
+     - +53.2 (flow)
+     - 0
+     - +10.4 FF (flow)
+     - 0, and 1 track on M3
+     - 0 (router)
+     - 53,782
+     - 2026-12-23_port_buffers_scan_order.rst
+   * - whole sign-off runs of both revisions, buffers beside their loads and scan order by leaf
+     - fb6946f (faults config c08f0d1)
+     - sign-off; base: faults failed on the stale chain fault, then 6 of 6 with c08f0d1; ECO SIGNOFF PASS
+     - +92.2 base, +54.2 ECO (sign-off)
+     - 0
+     - +11.2 base, +11.2 ECO
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-23_port_buffers_scan_order.rst

@@ -10,31 +10,42 @@ in arrival order. It also carries a 513-bit pass-through bus from the ingress
 pipeline to the traffic manager. The block holds 22 SRAM macros and is
 implemented flat.
 
-<img src="runs/2026-12-23_ir_dense_grid_routed.png" width="480" alt="routed ahlen_gw">
+<img src="runs/2026-12-23_port_buffers_scan_order_routed.png" width="480" alt="routed ahlen_gw">
 
-The picture is the routed block of commit af94f46: the table macros along the
+The picture is the routed block of commit fb6946f: the table macros along the
 north edge in face-to-face pairs, the delay FIFO macros in the datapath band,
 ingress pins on the west edge, egress pins on the east edge and the
 pass-through bus from north to south.
 
 ## Status
 
-The block is **not signed off**. Two revisions are delivered: the base and
-the I/O ECO (moved `pt_out` pins, 500 ps ingress and 550 ps egress budgets),
-which is a script on the routed base (`make eco`, doc/integration.rst).
+The ECO revision is **signed off**: the whole run `signoff run
+signoff/ahlen_gw_eco.toml --record` on the ECO of the base of fb6946f ended
+SIGNOFF PASS, 30 checks passed. The base passed every check of its whole
+run but the planted-fault check, whose stale fault has been moved to the
+chain list that the scan check reads (c08f0d1), and that check then passed
+alone on the same layout; the base's SIGNOFF PASS waits for a whole run with
+the fixed fault, which `make signoff` makes.
 
-The whole sign-off runs on the layouts of commit af94f46 passed every check
-but static IR drop, which is open on VSS only: 3.84% (26.9 mV) at the
-`pt_in` port buffers in the top row of the channel between `prefix_bank[4]`
-and `prefix_bank[5]`, where the rails run 2.7 um to their first VSS strap,
-32 um from the nearest VSS bump row. VDD drops 2.66% and every macro less
-than 3% (runs/2026-12-23_ir_dense_grid.rst). The grid got there from 10.93%
-and 11.01% by denser M9 straps, M8 over the FIFO macros and the straps'
-phase; the earlier grids are in runs/2026-12-22_ir_drop_grid.rst. The miss
-stands in `signoff/pending` with its cause. The `lock_macro_power` row records
-that the locked macro power (the limits' 3.0 and 1.5 mW on top of the
-macros' Liberty power) differs from the requirements, which take 3 and
-1.5 mW per macro in all.
+Two revisions are delivered: the base and the I/O ECO (moved `pt_out` pins,
+500 ps ingress and 550 ps egress budgets), which is a script on the routed
+base (`make eco`, doc/integration.rst).
+
+The whole sign-off run on the layout of commit fb6946f passed every check
+but one of the six planted faults of the own checks, whose fault still
+damaged the chain list of the stitching while the scan check now reads the
+one that the clock tree stage writes. c08f0d1 plants it in that list, and
+`signoff run --only faults` then caught all six on the same layout
+(runs/2026-12-23_port_buffers_scan_order.rst). Static IR drop, the last
+miss of af94f46 (3.84% on VSS at the `pt_in` port buffers packed into the
+top of one channel), now passes: 2.65% on VDD and 2.78% on VSS, at macros,
+and 2.31% at the standard cells, since each of those buffers stands beside
+the registers that it drives. Ordering the scan chains by clock leaf once
+the tree is built took the hold buffers from 9,983 to 3,741. The
+`lock_macro_power` row in `signoff/pending` records that the locked macro
+power (the limits' 3.0 and 1.5 mW on top of the macros' Liberty power)
+differs from the requirements, which take 3 and 1.5 mW per macro in all;
+no check fails under it.
 
 **RTL freeze**: the RTL is frozen at commit 447bc85 (doc/plan.rst, "RTL freeze
 and outline"). The floorplan takes the frozen die (330.357 x 166.259 um,
@@ -43,52 +54,56 @@ die_area_um2 54,925, held by the specification's goal) and core (328.158 x
 
 Figures come from the commit and run named in each row. "Sign-off run" is the
 whole run `signoff run signoff/ahlen_gw.toml --record` on the layout of
-af94f46 (runs/2026-12-23_ir_dense_grid.rst), which wrote the base's row of
-`runs/signoff.csv`.
+fb6946f (runs/2026-12-23_port_buffers_scan_order.rst), which wrote the base's
+row of `runs/signoff.csv`.
 
 | target (the specification's) | base | commit, run |
 | --- | --- | --- |
-| throughput at least 500 Mpps (`bench_mpps`) | 500 | af94f46, sign-off run |
-| latency at most 15 cycles (`bench_latency_cycles`) | 14 | af94f46, sign-off run |
-| bench, coverage, mutants, gate-level bench | pass | af94f46, sign-off run |
-| setup and hold, both modes, SS/TT/FF, extracted | setup +95.6 ps, hold +9.9 ps | af94f46, sign-off run |
-| slew, capacitance, fanout, port buffers | pass | af94f46, sign-off run |
-| routing, DRC, LVS by tracing | pass; router and route check 0 violations | af94f46, sign-off run |
-| static IR drop at most 3% | VDD 2.66%; VSS 3.84% at the `pt_in` port buffers (open); macros at most 2.78% | af94f46, sign-off run |
-| power on the workload | 159.05 mW | af94f46, sign-off run |
-| global route with no overflow | 0 after repair | af94f46, `make route` |
-| handshake ports at the ECO budgets, 100 ps of slack | 179.0 ps worst (`s_axis_tvalid`), routed and extracted | af94f46, `make eco-ports-routed` |
-| outline 2:1, frozen die and core | die 330.357 x 166.259 um, 52.07% starting utilization | af94f46, `make check-floorplan` |
-| about 48,000 placed standard cells | 51,813 routed: 24,965 logic, 13,901 buffers (10,511 from hold repair, 2,243 port buffers), 11,463 inverters, 549 ties, 194 clock gates, 741 clock tree; taps and fill apart; 34,214 synthesized | af94f46, `make check-cells` |
-| SLVT at most 25% of cells | 0.2% (routed netlist) | af94f46, `make check-cells` |
-| scan: 16 chains balanced within one flop, shift | 16 chains of 757 and 758 flops, 12,113 flops; shift passes on the routed netlist | af94f46, `make check-floorplan`, `make scan-shift` |
-| four-state run, no control output unknown after reset | pass | af94f46, `make xcheck` |
-| hand-off views | built and checked (LEF, pins, netlist, SDC, Liberty and SPEF at SS/TT/FF, GDS) | af94f46, `make handoff` |
-| planted faults of the own checks | 6 of 6 caught | af94f46, sign-off run |
+| throughput at least 500 Mpps (`bench_mpps`) | 500 | fb6946f, sign-off run |
+| latency at most 15 cycles (`bench_latency_cycles`) | 14 | fb6946f, sign-off run |
+| bench, coverage, mutants, gate-level bench | pass | fb6946f, sign-off run |
+| setup and hold, both modes, SS/TT/FF, extracted | setup +92.2 ps, hold +11.2 ps | fb6946f, sign-off run |
+| slew, capacitance, fanout, port buffers | pass | fb6946f, sign-off run |
+| routing, DRC, LVS by tracing | pass; router and route check 0 violations | fb6946f, sign-off run |
+| static IR drop at most 3% | VDD 2.65% (`u_fifo_bank6`), VSS 2.78% (`prefix_bank[0]`); standard cells 1.47% and 2.31% | fb6946f, sign-off run |
+| power on the workload | 158.62 mW | fb6946f, sign-off run |
+| global route with no overflow | 0 after repair | fb6946f, `make route` |
+| handshake ports at the ECO budgets, 100 ps of slack | 136.8 ps worst (`s_axis_tvalid`), routed and extracted | fb6946f, `make eco-ports-routed` |
+| outline 2:1, frozen die and core | die 330.357 x 166.259 um, 52.07% starting utilization | fb6946f, `make check-floorplan` |
+| about 48,000 placed standard cells | 45,113 routed: 25,062 logic, 7,134 buffers (3,741 from hold repair, 2,244 port buffers), 11,445 inverters, 549 ties, 194 clock gates, 729 clock tree; taps and fill apart; 34,214 synthesized | fb6946f, `make check-cells` |
+| SLVT at most 25% of cells | 0.4% (routed netlist) | fb6946f, `make check-cells` |
+| scan: 16 chains balanced within one flop, shift | 16 chains of 757 and 758 flops, 12,113 flops, ordered by clock leaf; shift passes on the routed netlist | fb6946f, `make check-floorplan`, `make scan-shift` |
+| four-state run, no control output unknown after reset | pass | fb6946f, `make xcheck` |
+| hand-off views | built and checked (LEF, pins, netlist, SDC, Liberty and SPEF at SS/TT/FF, GDS) | fb6946f, `make handoff` |
+| planted faults of the own checks | 5 of 6 caught in the sign-off run; 6 of 6 with the fault of c08f0d1 (`--only faults`) | fb6946f and c08f0d1 |
 
 ECO revision (targets of its own: 500 ps in on `s_axis_*`, 550 ps out on
 `m_axis_*`, `pt_out_*` in the east half of the south edge, at most 3% of the
 instances changed). "ECO run" is the whole run `signoff run
-signoff/ahlen_gw_eco.toml --record` on the ECO of the base of af94f46
-(runs/2026-12-23_ir_dense_grid.rst), which passed 29 checks with only `ir`
-open and wrote the ECO's row of `runs/signoff.csv`.
+signoff/ahlen_gw_eco.toml --record` on the ECO of the base of fb6946f
+(runs/2026-12-23_port_buffers_scan_order.rst), which ended SIGNOFF PASS with
+30 checks passed and wrote the ECO's row of `runs/signoff.csv`.
 
 | target | ECO | commit, run |
 | --- | --- | --- |
-| pins moved, every other pin unchanged | 513 `pt_out` pins 54.72 um east, to x 165.184 to 219.872 um; 4,823 checks pass | af94f46, `make eco-check` |
-| instances added, resized or moved, at most 3% | 0 added, 0 resized, 0 moved, 0 removed; 588 nets routed again | af94f46, ECO run |
-| setup and hold at the ECO's budgets, both modes, SS/TT/FF | setup +58.6 ps, hold +9.9 ps | af94f46, ECO run |
-| slew, capacitance, fanout, port buffers | pass | af94f46, ECO run |
-| netlist equal to the unchanged RTL | proved (equiv, rtl, `make eco-equiv`) | af94f46, ECO run |
-| static IR drop at most 3% | VDD passes; VSS 3.84%, the base's miss (open) | af94f46, ECO run |
-| routing, DRC, LVS by tracing | pass | af94f46, ECO run |
-| hand-off views | built and checked | af94f46, `make handoff-eco` |
+| pins moved, every other pin unchanged | 513 `pt_out` pins 54.72 um east, to x 165.184 to 219.872 um; 4,823 checks pass | fb6946f, `make eco-check` |
+| instances added, resized or moved, at most 3% | 1 changed of 45,113 (0.002%), 0 removed; 515 nets routed again | fb6946f, ECO run |
+| setup and hold at the ECO's budgets, both modes, SS/TT/FF | setup +54.2 ps, hold +11.2 ps | fb6946f, ECO run |
+| slew, capacitance, fanout, port buffers | pass | fb6946f, ECO run |
+| netlist equal to the unchanged RTL | proved (equiv, rtl, `make eco-equiv`) | fb6946f, ECO run |
+| static IR drop at most 3% | VDD 2.65%, VSS 2.78% | fb6946f, ECO run |
+| power on the workload | 158.86 mW | fb6946f, ECO run |
+| routing, DRC, LVS by tracing | pass | fb6946f, ECO run |
+| hand-off views | built and checked | fb6946f, `make handoff-eco` |
 
 Open items stand in `signoff/pending`. The locked limits give the planned
 size of 48,000 cells, and both sign-off's size check and the own cell check
 hold the synthesized netlist to 1.5 times that (72,000).
 
 ## Release
+
+The next release is to be the commit that `make signoff` on a clean clone
+passes in both revisions; until then the latest is release 1.1.
 
 **Release 1.1 is commit 5c2221e.** `make signoff` on a clean clone of it
 (runs/2026-12-23_release_1_1.rst, 108 minutes) passed every build step and
@@ -129,7 +144,7 @@ target fails unless every step passes and both runs end in SIGNOFF PASS. From
 an empty build/ it took 92 to 108 minutes on this machine: about 15 for the
 layouts, the ECO, the hand-off views and the checks at four layout threads,
 and 40 to 50 for each sign-off run at eight threads (`SIGNOFF_JOBS`),
-runs/2026-12-23_release_1_1.rst. While IR drop is open it fails on that.
+runs/2026-12-23_release_1_1.rst.
 
 Other targets: `make place` (through placement repair), `make cts`, `make route`
 (to the routed database), `make gds`, `make pictures`, `make picture`,
