@@ -9,10 +9,9 @@ holds 22 SRAM macros. Function and registers are in the interface
 specification (doc/interface.rst), and the floorplan, clocking and budgets in
 the design plan (doc/plan.rst).
 
-On the routed layouts of commit fb6946f the ECO's whole sign-off run ended
-SIGNOFF PASS, and the base's passed every check but its planted-fault check,
-whose stale scan fault was then moved to the routed chain list (c08f0d1) and
-passed alone (runs/2026-12-23_port_buffers_scan_order.rst). Only the
+On the routed layouts of commit fb6946f the whole sign-off runs of both
+revisions ended SIGNOFF PASS, the base's with the planted scan fault of
+c08f0d1 (runs/2026-12-23_port_buffers_scan_order.rst). Only the
 ``lock_macro_power`` row stands in ``signoff/pending``.
 Measured figures below name their commit and run record.
 

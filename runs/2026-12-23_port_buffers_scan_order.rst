@@ -155,6 +155,16 @@ the order of the new list, the four-state run, the handshake margin at the
 ECO's budgets (136.8 ps worst) and the hand-off views (clock to output
 513.5, 379.9 and 303.8 ps at SS, TT and FF).
 
+A second whole run ``signoff run signoff/ahlen_gw.toml -j 10`` with the
+configuration of e43f3b0, on the same layout (44 minutes), ended SIGNOFF
+PASS: 30 checks passed, the six faults caught, and the record check
+compared all 18 figures with the row that the first run wrote.
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS ahlen_gw: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 ECO on this base
 ----------------
 

@@ -200,7 +200,7 @@ the cause and what followed.
      - 2026-12-23_port_buffers_scan_order.rst
    * - whole sign-off runs of both revisions, buffers beside their loads and scan order by leaf
      - fb6946f (faults config c08f0d1)
-     - sign-off; base: faults failed on the stale chain fault, then 6 of 6 with c08f0d1; ECO SIGNOFF PASS
+     - sign-off; base: faults failed on the stale chain fault, then SIGNOFF PASS with c08f0d1 (record compared); ECO SIGNOFF PASS
      - +92.2 base, +54.2 ECO (sign-off)
      - 0
      - +11.2 base, +11.2 ECO

@@ -19,13 +19,12 @@ pass-through bus from north to south.
 
 ## Status
 
-The ECO revision is **signed off**: the whole run `signoff run
-signoff/ahlen_gw_eco.toml --record` on the ECO of the base of fb6946f ended
-SIGNOFF PASS, 30 checks passed. The base passed every check of its whole
-run but the planted-fault check, whose stale fault has been moved to the
-chain list that the scan check reads (c08f0d1), and that check then passed
-alone on the same layout; the base's SIGNOFF PASS waits for a whole run with
-the fixed fault, which `make signoff` makes.
+Both revisions are **signed off** on the layouts of fb6946f: the whole run
+`signoff run signoff/ahlen_gw.toml` with the configuration of e43f3b0 ended
+SIGNOFF PASS (30 passed, its record check comparing all 18 figures with
+`runs/signoff.csv`), and the whole ECO run ended SIGNOFF PASS (30 passed).
+`make signoff` on a clean clone of the landed commit has not been run yet,
+so no new release is named.
 
 Two revisions are delivered: the base and the I/O ECO (moved `pt_out` pins,
 500 ps ingress and 550 ps egress budgets), which is a script on the routed
@@ -35,7 +34,8 @@ The whole sign-off run on the layout of commit fb6946f passed every check
 but one of the six planted faults of the own checks, whose fault still
 damaged the chain list of the stitching while the scan check now reads the
 one that the clock tree stage writes. c08f0d1 plants it in that list, and
-`signoff run --only faults` then caught all six on the same layout
+`signoff run --only faults` then caught all six on the same layout, and a
+second whole run ended SIGNOFF PASS
 (runs/2026-12-23_port_buffers_scan_order.rst). Static IR drop, the last
 miss of af94f46 (3.84% on VSS at the `pt_in` port buffers packed into the
 top of one channel), now passes: 2.65% on VDD and 2.78% on VSS, at macros,
