@@ -208,3 +208,13 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-23_port_buffers_scan_order.rst
+   * - release 1.2, ``make signoff`` on a clean checkout
+     - b1db745
+     - both revisions to GDS, own checks, both sign-off runs; base SIGNOFF PASS, ECO SIGNOFF PASS
+     - +92.2 base, +54.2 ECO (sign-off)
+     - 0
+     - +11.2 base, +11.2 ECO
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-23_release_1_2.rst

@@ -23,8 +23,10 @@ Both revisions are **signed off** on the layouts of fb6946f: the whole run
 `signoff run signoff/ahlen_gw.toml` with the configuration of e43f3b0 ended
 SIGNOFF PASS (30 passed, its record check comparing all 18 figures with
 `runs/signoff.csv`), and the whole ECO run ended SIGNOFF PASS (30 passed).
-`make signoff` on a clean clone of the landed commit has not been run yet,
-so no new release is named.
+`make signoff` on a clean clone of commit b1db745 passed every step, and
+both runs in it ended SIGNOFF PASS (runs/2026-12-23_release_1_2.rst): **release
+1.2 is commit b1db745**. Nothing is open but the `lock_macro_power` row of
+`signoff/pending`, which fails no check (below).
 
 Two revisions are delivered: the base and the I/O ECO (moved `pt_out` pins,
 500 ps ingress and 550 ps egress budgets), which is a script on the routed
@@ -75,7 +77,7 @@ row of `runs/signoff.csv`.
 | scan: 16 chains balanced within one flop, shift | 16 chains of 757 and 758 flops, 12,113 flops, ordered by clock leaf; shift passes on the routed netlist | fb6946f, `make check-floorplan`, `make scan-shift` |
 | four-state run, no control output unknown after reset | pass | fb6946f, `make xcheck` |
 | hand-off views | built and checked (LEF, pins, netlist, SDC, Liberty and SPEF at SS/TT/FF, GDS) | fb6946f, `make handoff` |
-| planted faults of the own checks | 5 of 6 caught in the sign-off run; 6 of 6 with the fault of c08f0d1 (`--only faults`) | fb6946f and c08f0d1 |
+| planted faults of the own checks | 6 of 6 caught (5 of 6 in the first whole run, before the fault of c08f0d1) | b1db745, release 1.2 run |
 
 ECO revision (targets of its own: 500 ps in on `s_axis_*`, 550 ps out on
 `m_axis_*`, `pt_out_*` in the east half of the south edge, at most 3% of the
@@ -102,10 +104,22 @@ hold the synthesized netlist to 1.5 times that (72,000).
 
 ## Release
 
-The next release is to be the commit that `make signoff` on a clean clone
-passes in both revisions; until then the latest is release 1.1.
+**Release 1.2 is commit b1db745.** `make signoff` on a clean clone of it
+(runs/2026-12-23_release_1_2.rst, 102 minutes) passed every build step and
+own check in both revisions, rebuilt the layouts of the records byte for
+byte, and both sign-off runs ended SIGNOFF PASS: the base with 30 checks
+passed and its record check comparing 18 figures, the ECO with 31 passed
+and its record check comparing 19. Its figures are those of the tables
+above. The block is signed off in both revisions.
 
-**Release 1.1 is commit 5c2221e.** `make signoff` on a clean clone of it
+Release 1.2 differs from release 1.1 in the `pt_in` port buffers standing
+beside the registers that they drive (b6b0c91), the scan chains ordered by
+clock leaf after the clock tree (fb6946f), the planted scan fault in the
+routed chain list (c08f0d1) and the recorded rows of both revisions. They
+took the VSS drop from 3.84% to 2.78% and the routed cells from 51,813 to
+45,113.
+
+Release 1.1 is commit 5c2221e. `make signoff` on a clean clone of it
 (runs/2026-12-23_release_1_1.rst, 108 minutes) passed every build step and
 own check in both revisions, rebuilt the layouts of the records byte for
 byte, and both sign-off runs ended SIGNOFF OPEN with their record checks
@@ -143,8 +157,8 @@ one after the other. Every step runs even when an earlier one fails, and the
 target fails unless every step passes and both runs end in SIGNOFF PASS. From
 an empty build/ it took 92 to 108 minutes on this machine: about 15 for the
 layouts, the ECO, the hand-off views and the checks at four layout threads,
-and 40 to 50 for each sign-off run at eight threads (`SIGNOFF_JOBS`),
-runs/2026-12-23_release_1_1.rst.
+and 40 to 50 for each sign-off run at eight threads (`SIGNOFF_JOBS`); the
+release 1.2 run took 102 (runs/2026-12-23_release_1_2.rst).
 
 Other targets: `make place` (through placement repair), `make cts`, `make route`
 (to the routed database), `make gds`, `make pictures`, `make picture`,
