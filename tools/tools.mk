@@ -48,3 +48,15 @@ endef
 # Aliases under the tools' own names.
 .PHONY: eqcheck
 eqcheck: equiv
+
+# PATCH MAPPING
+# $(call map_patch,VERILOG,LIBERTY,NETLIST) maps a patch onto the cells of
+# one Liberty file alone.
+define map_patch
+	gatesyn --top hop_patch --lib $(2) --threads $(THREADS) -o $(3) $(1) > $(3).log 2>&1 \
+	  || { tail -20 $(3).log; exit 1; }
+endef
+
+# PREREQUISITES
+# The tools that the project's steps call by name.
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
