@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common.tcl
 set stage 5_detail_place
 start_report $stage
-load_stage 4_gpl
+load_stage 4_spares
 
 # PORT BUFFERS
 # Synthesis wires some ports straight to logic (s_axis_tvalid into an AND

@@ -99,6 +99,35 @@ set scan_exclude {*reset_sync*}
 set place_density 0.45
 set mouth_strip 6.0                ;# um below the lookup row kept free of cells
 
+# SPARE CELLS
+# The mix and count are derived in doc/plan.rst, "Spare cells": 23 clusters
+# of 22 cells, one for every 1,000 registers of a unit and at least one in each
+# unit of 50 registers or more, and one where the block is farthest from a
+# cluster.
+set spare_unit_min_registers 50
+set spare_registers_per_cluster 1000
+set spare_fill_clusters 1
+set spare_bin_um 10.0               ;# bins of cell area for the least crowded spot
+set spare_reach_um 20.0             ;# from the median of the registers that a cluster serves
+set spare_fill_sample 7            ;# every seventh register is a candidate for a fill cluster
+set spare_cluster_cells {
+  SDFHx1_ASAP7_75t_L 2
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  AO21x1_ASAP7_75t_L 2
+  OA21x2_ASAP7_75t_L 2
+  AO22x1_ASAP7_75t_L 2
+  AOI22x1_ASAP7_75t_L 1
+  INVx1_ASAP7_75t_L 2
+  BUFx2_ASAP7_75t_L 1
+  BUFx4_ASAP7_75t_L 1
+  TIEHIx1_ASAP7_75t_L 1
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 28
+
 # ROUTING LAYERS
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -119,7 +148,7 @@ set macro_clock_advance {30 40}     ;# ps ahead of the registers' mean arrival, 
 set advance_tolerance 3.0          ;# ps from the window's middle that ends the search
 set tap_reach 250.0                ;# um from a clock pin to the tap's nearest cell, so that the row's ends reach the tree's upper levels
 set tap_users_max 8                ;# each user adds one buffer input to the tap
-set candidates_max 16              ;# chains built and timed for each macro
+set candidates_max 32              ;# chains built and timed for each macro; 16 left one SID bank 11 ps short once the spares joined the tree
 set driver_stages_max 4
 set stage_delay 18.0               ;# ps a driver stage at the fast corner, to rank taps
 set clock_wire_rc {0.0193 0.172}   ;# kohm and fF per um on the clock wire layer, to rank taps

@@ -8,7 +8,7 @@ GDS_ALLOW_EMPTY ?= fake.*
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 CONGESTION_LAYERS := M3 M5 M6
 
-.PHONY: floorplan gpl place check-floorplan picture congestion cts global-route route gds pictures congestion-map
+.PHONY: floorplan gpl spares place check-floorplan picture congestion cts global-route route gds pictures congestion-map
 
 # $(call layout_stage,STAGE,SCRIPT) runs one stage script and keeps its log.
 define layout_stage
@@ -53,8 +53,17 @@ $(LAYOUT_DIR)/4_gpl.odb $(LAYOUT_DIR)/4_gpl.def $(LAYOUT_DIR)/scan_chains.txt &:
 
 gpl: $(LAYOUT_DIR)/4_gpl.odb
 
+# SPARE CELLS
+$(LAYOUT_DIR)/4_spares.sha256: $(LAYOUT_DIR)/4_gpl.odb FORCE
+	$(call input_stamp,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/spares.tcl,$(PNR_RUN))
+
+$(LAYOUT_DIR)/4_spares.odb $(LAYOUT_DIR)/4_spares.def $(LAYOUT_DIR)/spares.txt &: $(LAYOUT_DIR)/4_spares.sha256
+	$(call layout_stage,4_spares,flow/spares.tcl)
+
+spares: $(LAYOUT_DIR)/4_spares.odb
+
 # DETAILED PLACEMENT AND REPAIR
-$(LAYOUT_DIR)/5_detail_place.sha256: $(LAYOUT_DIR)/4_gpl.odb FORCE
+$(LAYOUT_DIR)/5_detail_place.sha256: $(LAYOUT_DIR)/4_spares.odb FORCE
 	$(call input_stamp,$< $(FUNC_SDC) $(FLOW_SCRIPTS) flow/detail_place.tcl,$(PNR_RUN))
 
 $(LAYOUT_DIR)/5_detail_place.odb $(LAYOUT_DIR)/5_detail_place.def &: $(LAYOUT_DIR)/5_detail_place.sha256

@@ -9,6 +9,8 @@ from pathlib import Path
 TOKEN = re.compile(r"""\\\S+|[A-Za-z_][\w$]*|'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d[\d_]*|"[^"]*"|\S""")
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "wand", "wor", "supply0", "supply1", "logic"}
 IGNORED = {"timeunit", "timeprecision"}
+SPARE_PATTERN = "spare_*"
+SPARES = Counter()
 STANDARD_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL|SRAM)$")
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
@@ -65,6 +67,8 @@ def read_netlist(path):
         elif len(tokens) >= 3 and re.match(r"^[A-Za-z_]", head) and re.match(r"^(\\\S+|[A-Za-z_])", tokens[1]) \
                 and tokens[2] == "(":
             current[head] += 1
+            if fnmatch.fnmatchcase(tokens[1].lstrip("\\"), SPARE_PATTERN):
+                SPARES[head] += 1
         else:
             raise NetlistError(f"{path}:{line}: unparsed statement: {' '.join(tokens[:8])}")
     if not modules:
@@ -115,6 +119,10 @@ def main():
                 raise NetlistError(f"{len(tops)} top modules in {args.netlist}: {' '.join(tops[:5])}")
             top = tops[0]
         leaves = flatten(modules, top)
+        leaves.subtract(SPARES)
+        if any(count < 0 for count in leaves.values()):
+            raise NetlistError("spare cells outside the top module")
+        leaves = +leaves
     except (NetlistError, OSError) as error:
         print(f"FAIL: {error}")
         return 1
@@ -159,6 +167,12 @@ def main():
                        ("flops", "flops"), ("latches", "latches"), ("clock_gates", "clock gates"),
                        ("inverters", "inverters"), ("macros", "macros"), ("physical", "tap, fill and decap, left out")):
         lines.append(f"{label:34} {figures[key]:8d}")
+
+    # SPARE CELLS
+    # Counted apart from every row above, by kind.
+    lines.append(f"{'spare cells (' + SPARE_PATTERN + '), apart':34} {sum(SPARES.values()):8d}")
+    for cell, count in sorted(SPARES.items()):
+        lines.append(f"{'  ' + cell:34} {count:8d}")
 
     # LIMITS
     faults = []

@@ -479,7 +479,9 @@ def check_chains(check, settings, placed, chains):
     check.expect(len(chains) == count, f"{len(chains)} chains, not {count}")
     lengths = [chain["length"] for chain in chains]
     check.expect(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one")
-    scan_flops = {name for name, component in placed["components"].items() if component["master"].startswith("SDF")}
+    # Spare flops are tied off and join no chain.
+    scan_flops = {name for name, component in placed["components"].items()
+                  if component["master"].startswith("SDF") and not fnmatch.fnmatchcase(name, "spare_*")}
     listed = [flop for chain in chains for flop in chain["flops"]]
     check.expect(len(listed) == len(set(listed)), "a flop is listed twice")
     check.expect(set(listed) == scan_flops,

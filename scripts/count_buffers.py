@@ -15,6 +15,7 @@ STEPS = (
     ("setup repair", r"^(rebuffer|split|clone|remap|gate_clone)\d+"),
     ("slew, load and long-wire repair", r"^(load_slew|wire|max_cap|max_length|fanout)\d+"),
     ("synthesis", r"^_\d+_$"),
+    ("spare cells", r"^spare_c\d+_"),
 )
 
 

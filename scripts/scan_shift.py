@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import random
 import re
 import subprocess
@@ -66,7 +67,11 @@ def check_membership(chains, netlist):
     text = Path(netlist).read_text()
     cells = {}
     for cell, name in SCAN_CELL.findall(text):
-        cells[unescape(name[1:] if name.startswith("\\") else name)] = cell
+        name = unescape(name[1:] if name.startswith("\\") else name)
+        # Spare flops are tied off and join no chain.
+        if fnmatch.fnmatchcase(name, "spare_*"):
+            continue
+        cells[name] = cell
     if not cells:
         raise ScanError(f"{netlist} holds no scan flops")
 

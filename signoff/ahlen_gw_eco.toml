@@ -68,12 +68,12 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# At most 3% of the routed base's 45,113 standard cells (taps, fill and
+# At most 3% of the routed base's 45,129 standard cells (taps, fill and
 # macros aside) are added, resized or moved, and none is removed. The count
 # is the base's and must follow it when the base is rebuilt.
 [[goal]]
 figure = "eco_changed_share"
-value = "(cells_added + cells_resized + cells_moved) / 45113"
+value = "(cells_added + cells_resized + cells_moved) / 45129"
 max = 0.03
 
 [[goal]]
