@@ -94,6 +94,13 @@ says = "FAIL: chain 3:"
 needs = ["build/layout/final.def", "build/layout/scan_chains_tree.txt"]
 
 [[fault]]
+name = "handoff_sdc_port"
+build = "python3 tests/faults/damage.py drop-port build/handoff/ahlen_gw_func_ss.sdc pt_out_valid"
+command = "make build/handoff/sdc_func_ss.rpt -o build/handoff/ahlen_gw_func_ss.sdc -o build/handoff/ahlen_gw.v"
+says = "FAIL: pt_out_valid: output port missing set_output_delay"
+needs = ["build/layout/final.odb", "build/handoff/ahlen_gw_func_ss.sdc", "build/handoff/sdc_func_ss.slack", "build/handoff/ahlen_gw.v", "build/handoff/ahlen_gw_ss.spef"]
+
+[[fault]]
 patch = "tests/faults/egress_valid_reset.patch"
 command = "make xcheck"
 says = "m_axis_tvalid is unknown"

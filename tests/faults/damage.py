@@ -76,6 +76,18 @@ def swap_flops(args):
     print(f"places {args.place} and {args.place + 1} of chain {args.chain} swapped in {path}")
 
 
+# HAND-OFF SDC
+def drop_port(args):
+    path = Path(args.file)
+    lines = path.read_text().splitlines(keepends=True)
+    target = f"[get_ports {{{args.port}}}]"
+    kept = [line for line in lines if not line.rstrip().endswith(target)]
+    if len(kept) == len(lines):
+        raise DamageError(f"{path}: no command on port {args.port}")
+    path.write_text("".join(kept))
+    print(f"{len(lines) - len(kept)} commands on {args.port} removed from {path}")
+
+
 # EXPECTED STREAM
 def flip_byte(args):
     path = Path(args.file)
@@ -115,6 +127,11 @@ def main():
     command.add_argument("--chain", type=int, default=3)
     command.add_argument("--place", type=int, default=100)
     command.set_defaults(run=swap_flops)
+
+    command = commands.add_parser("drop-port", help="removes every command of a written SDC that ends on one port")
+    command.add_argument("file")
+    command.add_argument("port")
+    command.set_defaults(run=drop_port)
 
     command = commands.add_parser("flip", help="flips a bit of the first data byte of a stream file")
     command.add_argument("file")
