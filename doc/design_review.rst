@@ -5,7 +5,10 @@ The findings below came from reviews of the plan before design work. Each one
 was shown with a concrete case worked through the plan, and each fix is now
 part of the design plan and the interface specification. DR-1 to DR-14 are
 the first findings, and R2-1 to R2-4 came from a second reading of the plan
-after those fixes. R2-2 replaces the asynchronous reset assertion that DR-7
+after those fixes. R3-1 to R3-4 came from the release review of release 1.2,
+and R4-1 to R4-8 from a review of the hop limit change and the spare plan by
+a reader who had no part in them and read only the requirements, the plan
+and the change. R2-2 replaces the asynchronous reset assertion that DR-7
 first chose.
 
 .. list-table::
@@ -176,6 +179,111 @@ first chose.
      - medium
      - The VNI is part of every bucket hash.
      - tenants (nine VRFs with routes covering one address)
+
+   * - R3-1
+     - ``make signoff`` needs pytest for the model's planted fault, which
+       only the CI script installs, and the README does not say so. A new
+       user's run ends SIGNOFF FAIL on ``faults``.
+     - medium
+     - The README lists what ``make signoff`` needs beyond the installed
+       tools (pytest, python-sat), and ``make signoff`` checks it first and
+       stops with a plain message.
+     - ``make signoff-prerequisites`` (fails with the list of what is
+       missing under a Python without them)
+   * - R3-2
+     - The hand-off SDC is a copy of the flow's SDC, which sources the
+       sign-off command's helper by an absolute path and reads
+       ``STREAM_BUDGETS`` from the environment. A chip-level timer cannot
+       read it.
+     - high
+     - Each revision hands off one plain SDC per mode and corner, written
+       from the routed database with every port delay counted from a
+       reference pin, and read back in a fresh timing session that fails on
+       an unconstrained port or a command that does not apply.
+     - ``make handoff``, ``make handoff-eco``, ``make handoff-hop``; planted
+       fault ``handoff_sdc_port``
+   * - R3-3
+     - The locked macro power is added to the macros' Liberty power, so the
+       drop is judged at 5.83 and 7.07 mW per macro, not the
+       specification's 3 and 1.5 mW.
+     - low
+     - The locked figures stand. A pass at the larger load covers the
+       specification's load (doc/plan.rst, "Power grid and IR drop"). The
+       README gives the standard cells' own power.
+     - sign-off ``ir`` and ``power``
+   * - R3-4
+     - The base has no spare cells, so a fix found after the masks are made
+       needs every layer.
+     - medium
+     - 27 clusters of 22 spare cells, one for every 700 registers of a unit
+       (doc/plan.rst, "Spare cells").
+     - ``make check-cells`` (spares listed apart), the hop limit revision
+   * - R4-1
+     - The hop limit access is carried as local target 5. If any base decode
+       looked only at target bits 1:0, a hop write would also write SID bank
+       0x21, or a read would return a SID word.
+     - high
+     - Checked in the base RTL: the SID bank access and read select need
+       target bit 2 clear, and the source access needs it set, so target 5
+       reaches only the new register.
+     - hop, equivalence of the hop netlist to the patched RTL
+   * - R4-2
+     - The configuration unit now zeroes the word of every read that is not
+       a class register read. An error read that returned that word would
+       lose its data.
+     - high
+     - Checked in the base RTL: the word register loads only for accesses
+       without an error, and an error packet leaves with its own bytes, so
+       only reads of local targets see the zero word, and all of them
+       replace it.
+     - hop (reads of index 2 and above, and of other targets, with nonzero
+       words), config
+   * - R4-3
+     - The new access flag has no reset. A stale flag could write the
+       register or change byte 33 after a reset.
+     - low
+     - The write needs ``context_load``, which needs a packet in capture,
+       and the flag is loaded with every packet, as the source address flag
+       of the base is.
+     - hop (reset in mid-traffic, access in the first cycle after reset)
+   * - R4-4
+     - Each hop bit joins three header bytes, so the change needs more
+       muxes and inverters than the clusters near the encapsulator hold.
+     - medium
+     - The spare mix gained one-cell joins (AO21, OA21, AO22), and a unit
+       gets a cluster for every 1,000 registers. The metal-only change still
+       missed setup (runs/2026-12-23_hop_limit.rst), so the all-layer change
+       stands in and the metal-only target is listed in signoff/pending.
+     - ``make hop-patch`` (build/hop/patch/patch.rpt), hop run record
+   * - R4-5
+     - Gates taken from far clusters add wire delay on the header paths,
+       and the spare flops' ungated leaves see skew to the gated capture
+       registers.
+     - medium
+     - The routed change is timed on extracted wires in every mode and
+       corner.
+     - sign-off of ``ahlen_gw_hop`` (setup, hold, electrical)
+   * - R4-6
+     - The nine new flops are not scanned, so faults in the hop logic are
+       not covered by scan test, and the register holds garbage after a
+       scan test.
+     - low
+     - Stated in doc/integration.rst. A reset after scan test sets 64 again.
+     - none (listed)
+   * - R4-7
+     - The specification's Reset section did not name the hop limit word.
+     - low
+     - The revision's Reset section names it.
+     - hop (reset in mid-traffic)
+   * - R4-8
+     - The plan makes the change on the base revision only, and does not
+       say how the I/O revision would take it or how software tells the
+       revisions apart.
+     - medium
+     - doc/integration.rst says how the same script applies to the I/O
+       revision. Software tells the revisions apart by a read of 0x31 index
+       1, which is an error on the base revisions.
+     - none (listed)
 
 Each row names the bench run or flow report that covers it, whether or not
 that run exists yet. Bench runs carry the names used by the testbench, and

@@ -492,11 +492,135 @@ and 6.3 ohm per cut on V4 and V5, V6 and V7, and V8. A 0.99 um M9 strap has
   The flow now places each such buffer beside the registers that it drives,
   which stand spread down the channels (flow/detail_place.tcl).
 
+The locked limits give each macro 3.0 or 1.5 mW of power, and sign-off adds
+that to the power that the macros' Liberty views give, so the drop is judged
+at 5.83 mW per 256x128 macro and 7.07 mW per 64x64 macro, above the
+specification's 3 and 1.5 mW. Static drop rises with every load current, so a
+pass at the larger load also covers the specification's load, and we keep
+the locked figures as they are.
+
 Sign-off measured 2.66% on VDD and 3.84% on VSS on the layout of af94f46
 (runs/2026-12-23_ir_dense_grid.rst), the VSS miss at those port buffers. With
 the buffers beside their registers, the layout of fb6946f drops 2.65% (VDD,
 ``u_fifo_bank6``) and 2.78% (VSS, ``prefix_bank[0]``), the standard cells
 1.47% and 2.31% (runs/2026-12-23_port_buffers_scan_order.rst).
+
+Spare cells
+-----------
+
+The block carries spare cells, so that a fix found after the masks are made
+changes metal layers only. We size them for the fixes that this block can
+expect:
+
+- a register of 8 to 16 bits with its write decode and read-back mux, such as
+  one more configuration word. Each bit takes a flop, a two-way mux for the
+  write enable (every flop here lacks an enable) and one gate where it joins
+  an existing read-back or header mux, and the decode takes a few NAND and
+  NOR gates.
+- a few gates of control anywhere in the block, such as a changed condition
+  or a stuck enable.
+
+The gate that joins an existing mux sits at the end of a base path, after
+logic that was closed without it. An AO21, OA21 or AO22 does that join in one
+cell with no inverter behind it, so the mix leans on them. A spare flop holds
+the complement of its register, so that its inverting output gives the true
+value to those gates. A cluster of 22 cells holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - SDFHx1 (scan-capable flop)
+     - 2
+     - register bits
+   * - AO22x1
+     - 2
+     - write-enable muxes, two-way joins
+   * - AO21x1, OA21x2
+     - 2 each
+     - one-cell joins that set or clear a bit of a base mux
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - decode and control
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - control, reset terms
+   * - INVx1
+     - 2
+     - polarity
+   * - BUFx2, BUFx4
+     - 1 each
+     - a long or loaded net
+   * - TIEHIx1
+     - 1
+     - a constant 1
+   * - TIELOx1
+     - 2
+     - ties every spare input low, 28 inputs at most each
+
+A unit gets one cluster for every 1,000 registers, and at least one when it
+has 50 registers or more. That gives 22 clusters in 19 units: two each in the
+result queue, the encapsulator and the egress, and one in each of the eight
+prefix bank channels, ingress, parser, VNI match, configuration, resolver,
+delay FIFO, rotator and pass-through. One more cluster goes where the block
+is farthest from a cluster. The 23 clusters hold 506 cells, 1.1% of the
+routed cells. A 16-bit register then takes the flops of eight clusters and
+the muxes of eight, so a fix of that size draws on its own unit and its
+neighbours, and spares near a large unit are denser than near a small one.
+A cluster for every 700 registers (27 clusters) overflowed one gcell edge of
+global route by two tracks in the channel below the VNI banks, beside the
+read-back logic of the configuration unit, so the count stays at this.
+
+The spares are created by a scripted stage after global placement and scan
+stitching (``flow/spares.tcl``). It finds each unit's region from the places
+of the unit's registers. A unit with several clusters is cut into as many
+parts of equal register count along its longer side. Each cluster goes to
+the register, within 20 um of the median of the registers that it serves,
+that stands in the least crowded 10 um bin. Every input is tied low and every
+output left open. The gates and ties are kept from repair. The spare flops
+are left free, so that the tree builder clocks them from the tree like any
+register and a fix inherits a balanced clock. They join no scan chain, and
+the scan and floorplan checks leave them out by name (``spare_*``). The cell
+count lists them apart.
+
+Hop limit revision
+------------------
+
+A third revision, ``ahlen_gw_hop``, adds the hop limit word as a late change
+made on the routed base by metal only. The base revisions stay as they are.
+The specification's change and the RTL change are patches in eco/hop/, which
+make applies to a copy of the frozen sources.
+
+- Target 0x31 index 1 holds the hop limit in bits 7:0, reset to 64. The
+  parser accepts index 0 and 1 of 0x31, and the resolver carries index 1 as
+  local target 5, so that no new field crosses the queue.
+- The encapsulator writes and reads the word where it writes and reads the
+  source address, between its capture and context stages, so the word keeps
+  the stream order of the source address.
+- The first header beat is built exactly as in the base, with 64 in the hop
+  limit byte, and the hop limit byte (byte 23 of the beat, or 27 with the
+  fine shift of six) and the read-back byte (33) are laid over it. The base
+  beat is a kept net, so synthesis leaves the base's header logic whole and
+  the patch only adds a mux on each of the 24 overlaid bits.
+- The configuration unit now carries a zero word for every read that is not
+  a class register read. The base ignores that word in every read, and a hop
+  limit read then returns zeros in bits 127:8 without a mux on each of them.
+  In the gates this is one OR gate that replaces the net that blanked the
+  word.
+- The new flag and the eight register bits run on the free clock with their
+  enables as muxes, because a spare flop hangs on an ungated leaf of the tree
+  and its clock may not move.
+- The new flops are not scanned: the spare flops are not in the chains, and
+  the change does not stitch them.
+
+The patch is found and mapped by ``eco/hop_patch.py`` (doc/integration.rst,
+"Hop limit revision"). Three metal-only attempts missed setup on the header
+bits by 291 ps at best, because each of the 24 bits needs a gate beside the
+header register, and no spare set of about 1% holds that many there. The
+all-layer change stands in: the same patch with its gates as new cells beside
+that logic, and its registers on spare flops (runs/2026-12-23_hop_limit.rst).
 
 Vt policy
 ---------
