@@ -9,17 +9,17 @@ holds 22 SRAM macros. Function and registers are in the interface
 specification (doc/interface.rst), and the floorplan, clocking and budgets in
 the design plan (doc/plan.rst).
 
-On the routed layouts of commit fb6946f the whole sign-off runs of both
-revisions ended SIGNOFF PASS, the base's with the planted scan fault of
-c08f0d1 (runs/2026-12-23_port_buffers_scan_order.rst). Only the
-``lock_macro_power`` row stands in ``signoff/pending``.
-Measured figures below name their commit and run record.
+On the routed base of commit 4ed9343, which carries 506 spare cells, the
+whole sign-off run of the base ended SIGNOFF PASS (runs/2026-12-23_spares.rst).
+Figures below that name fb6946f are those of the layout before the spares.
+Measured figures name their commit and run record.
 
 Revisions
 ---------
 
-We deliver two revisions. The base is the frozen design, and the ECO is an I/O
-change made by a script on the routed base database.
+We deliver three revisions. The base is the frozen design, the ECO is an I/O
+change made by a script on the routed base database, and the hop limit
+revision (below) is a functional change made by a script on the same base.
 
 =============================  ================================  ===========================================
 item                           base                              ECO
@@ -43,6 +43,57 @@ its budgets sign-off reads setup +54.2 ps and hold +11.2 ps over both modes
 and all corners, and its netlist is proved equal to the RTL
 (runs/2026-12-23_port_buffers_scan_order.rst; the first ECO run is
 runs/2026-12-22_eco.rst).
+
+Hop limit revision
+------------------
+
+``ahlen_gw_hop`` is the base with one more configuration word: target 0x31
+index 1 holds the hop limit of every encapsulated packet in bits 7:0, reset
+to 64, read back with zeros in bits 127:8 (the revision's interface
+specification, eco/hop/spec.patch on doc/interface.rst). A slice that never
+writes the word behaves as the base. Software tells the revisions apart by a
+read of 0x31 index 1, which is an error on the base and the I/O revision.
+
+The revision is a metal-only change on the routed base (``make hop``). Its
+RTL, model and bench are patches in eco/hop/ that make applies to a copy of
+the frozen sources in build/hop/src/ (``make hop-src``). The script then:
+
+- synthesizes the patched RTL with the base's settings (``make hop-synth``);
+- finds the changed logic against the routed base's netlist
+  (``eco/hop_patch.py find``). Registers, clock gate enables, macro inputs
+  and outputs are compared by random simulation and proved by SAT where the
+  signatures agree. Each changed point is traced down both cones while they
+  agree, and a shared base net is replaced as a whole where that gives every
+  point that it reaches the new function. The patch's cones stop at every
+  net that a base net carries, which is proved the same way;
+- maps the patch onto the kinds of cell that the spare clusters hold, gives
+  every gate a spare of its kind near the logic that it joins, and gives a
+  gate that drives a register's data pin the spare nearest that pin
+  (``eco/hop_patch.py apply``). It proves again that the edited base gives
+  every changed point the new netlist's function;
+- makes the edits on the routed database and routes only the touched nets
+  (``eco/hop_route.tcl``). No base cell is removed, moved or resized, and
+  the stage fails if one is.
+
+The metal-only change, with every gate on a spare cell, missed setup at SS
+on the header bits in three attempts (-535, -483 and -291 ps,
+runs/2026-12-23_hop_limit.rst), and stays as a target in ``signoff/pending``.
+The delivered revision is the all-layer change (``HOP_NEW_CELLS = 1``): its
+90 gates are new cells beside the logic that they join, legalized with every
+base cell locked, and the nine new registers are spare flops renamed to the
+registers' names. On the base of 4ed9343 it routed 187 nets again with no
+violation, at +39.8 ps setup and +30.8 ps hold at SS in the router's timing
+(runs/2026-12-23_hop_limit.rst). ``make hop HOP_NEW_CELLS=0`` repeats the
+metal-only attempt.
+
+The same script would make the change on the I/O revision: ``make hop`` with
+``HOP_BASE_DIR=build/eco`` takes the I/O revision's routed database and
+netlist as its base, since the I/O change kept every spare cell.
+
+The nine new flops (the hop limit and its access flag) are spare flops,
+which are not in the scan chains, so the revision's chains are the base's.
+Scan test does not reach the new logic, and after a scan test the register
+holds whatever the shift left there until the next reset sets 64 again.
 
 Ports and pins
 --------------
@@ -93,15 +144,16 @@ derate, SRAM macros         0.90 early, 1.10 late   0.90 early, 1.10 late
 ==========================  ======================  ======================
 
 Input and output delays count from the mean clock arrival at the block's
-registers, not from the ``clk`` pin. The SDC takes that reference from
+registers, not from the ``clk`` pin. The flow's SDC takes that reference from
 ``at_mean_arrival clk`` in the sign-off's ``/opt/signoff/sdc.tcl``, which
 names the register nearest the mean as reference pin once the tree is built.
-A chip-level timer needs that file, or the same reference written out.
-After the clock tree of fddf28f the mean register arrival is 365.1 ps at SS
-and 234.6 ps at FF, with the port registers within 11.1 ps and 14.1 ps of it
-(runs/2026-12-22_first_full_pass.rst). Every minimum delay is 0. Every input,
-``clk`` included, is driven by ``BUFx2_ASAP7_75t_R`` and every output sees
-3 fF, which stand for the neighbour's port buffer and about 13 um of wire.
+The hand-off SDCs have the reference pin written out (section Hand-off
+constraints below). After the clock tree of fddf28f the mean register
+arrival is 365.1 ps at SS and 234.6 ps at FF, with the port registers within
+11.1 ps and 14.1 ps of it (runs/2026-12-22_first_full_pass.rst). Every
+minimum delay is 0. Every input, ``clk`` included, is driven by
+``BUFx2_ASAP7_75t_R`` and every output sees 3 fF, which stand for the
+neighbour's port buffer and about 13 um of wire.
 
 Maximum delays in ``func`` (ps). The layout column is the set that synthesis
 and layout close to, explained below.
@@ -124,8 +176,9 @@ The base column is the specification's budget, held by
 signoff/ahlen_gw.limits.toml and by the ``base`` set of
 constraints/ahlen_gw_func.sdc. The SDC also holds an ``eco`` set and a
 ``design`` set, chosen by the environment variable ``STREAM_BUDGETS``, and
-falls back to ``base`` when it is unset. The base's sign-off and hand-off
-views use ``base``.
+falls back to ``base`` when it is unset. Sign-off reads the SDC with the
+variable unset, and the hand-off SDCs are always written with it unset, so
+both hold ``base``.
 
 Synthesis and layout use ``design``, which is the ECO's budgets with 100 ps
 more on the four handshake inputs. These inputs fan out into the ingress
@@ -261,24 +314,103 @@ build/handoff/ and checks them (``make handoff-views`` leaves out the GDS).
 For the ECO, ``make eco`` builds build/eco/ and ``make handoff-eco`` writes
 the same set of views into build/handoff-eco/.
 
-========  ================================  ==========================================
-view      base file                         contents
-========  ================================  ==========================================
-GDS       ahlen_gw.gds                      copy of build/layout/final.gds
-LEF       ahlen_gw.lef                      abstract of the routed database
-pin list  ahlen_gw_pins.csv                 port, direction, edge, layer, x_um, y_um
-netlist   ahlen_gw.v                        routed netlist, scan chains stitched
-Liberty   ahlen_gw_{ss,tt,ff}.lib           ``func`` timing model, one per corner
-SPEF      ahlen_gw_{ss,tt,ff}.spef          extracted wires, one per corner
-SDC       ahlen_gw.sdc, ahlen_gw_shift.sdc  copies of the two mode files
-========  ================================  ==========================================
+========  ======================================  ==========================================
+view      base file                               contents
+========  ======================================  ==========================================
+GDS       ahlen_gw.gds                            copy of build/layout/final.gds
+LEF       ahlen_gw.lef                            abstract of the routed database
+pin list  ahlen_gw_pins.csv                       port, direction, edge, layer, x_um, y_um
+netlist   ahlen_gw.v                              routed netlist, scan chains stitched
+Liberty   ahlen_gw_{ss,tt,ff}.lib                 ``func`` timing model, one per corner
+SPEF      ahlen_gw_{ss,tt,ff}.spef                extracted wires, one per corner
+SDC       ahlen_gw_{func,shift}_{ss,tt,ff}.sdc    plain constraints, one per mode and corner
+========  ======================================  ==========================================
 
-Each Liberty model is written on its corner's SPEF from the functional SDC
-without its driving cells. The check (check.rpt) reads every model with the
-timer and holds the ports of every view to the RTL's, and the GDS to the LEF.
+Each Liberty model is written on its corner's SPEF from the flow's
+functional SDC without its driving cells. That SDC still sources the
+sign-off's ``sdc.tcl``, so it is kept in work/ and is no hand-off file. The
+check (check.rpt) reads every model with the timer and holds the ports of
+every view to the RTL's, and the GDS to the LEF.
 ``make handoff`` passed on the layout of fb6946f, with a clock to output (mean
 of the first table entries) of 513.5 ps at SS, 379.9 ps at TT and 303.8 ps at
 FF. ``make handoff-eco`` passed on its ECO, with 539.5 ps, 397.2 ps and
 316.5 ps (runs/2026-12-23_port_buffers_scan_order.rst). The ECO's views carry
 the ECO's constraints (constraints/ahlen_gw_eco_func.sdc and
 constraints/ahlen_gw_eco_shift.sdc).
+
+Hand-off constraints
+--------------------
+
+A hand-off SDC holds plain SDC only, with no ``source``, no variable and no
+file path, so that any timer can read it with the netlist and SPEF of its
+corner. The Liberty models carry their own timing and take none of these
+files. ``make handoff`` writes each file in the router's timing session,
+which reads the routed database, the corner's SPEF and the flow's SDC of the
+mode (flow/handoff_sdc.tcl), and then saves the constraints with
+``write_sdc``. Every port has its own commands in the file, and every port
+delay counts from the reference pin described below.
+
+=========================  ============================================================
+command                    contents
+=========================  ============================================================
+``create_clock``           ``clk``, 1,000 ps in ``func``, 10,000 ps in ``shift``
+``set_clock_uncertainty``  30 ps setup, 8 ps hold
+``set_propagated_clock``   ``clk``, since the tree is built
+``set_input_delay``        each input's budget as ``-max`` and 0 as ``-min``
+``set_output_delay``       each output's budget as ``-max`` and 0 as ``-min``
+``set_max_delay``          one period from ``rst_n``, ``-ignore_clock_latency``
+``set_false_path``         ``-hold`` from ``rst_n``
+``set_case_analysis``      ``scan_en`` and ``test_mode``, 0 in ``func``, 1 in ``shift``
+``set_timing_derate``      0.95 early and 1.05 late, 0.90 and 1.10 on the macros
+``set_driving_cell``       ``BUFx2_ASAP7_75t_R`` on every input
+``set_load``               3 fF on every output
+=========================  ============================================================
+
+The reference pin is the clock pin of the register nearest the mean
+arrival, chosen as sign-off chooses it. Sign-off times each corner in a
+session of its own, and the register nearest the mean is a different one at
+each corner. We therefore write one file per mode and corner rather than
+one file with a reference per corner. On the routed base of fb6946f the
+register is ``prefix_bank[1].u_match.match_sid[2]$_DFF_P_`` at SS,
+``u_config.write_word[1]$_DFF_P_`` at TT and
+``u_encap.context_header0[476]$_DFF_P_`` at FF. A chip-level timer then
+counts each budget from its own clock arrival at that pin, which includes
+the chip's latency to the block's ``clk`` pin. A mean arrival written as a
+number would leave that latency out.
+
+Before routing, ``make handoff-views`` writes the files from the placed
+database with an ideal clock, and the port delays then have ``-clock clk``
+alone.
+
+``make handoff`` reads every file back twice, and ``make handoff-sdc`` does
+only this (scripts/check_handoff_sdc.tcl, report sdc_MODE_CORNER.rpt):
+
+- A session on the routed database with the written file must find the same
+  worst setup and hold slack as with the flow's SDC, within 0.01 ps.
+- A fresh session reads the corner's Liberty, the hand-off netlist, the
+  written file and the hand-off SPEF. It fails on any command that is not
+  SDC or an object query, on a variable, a quote, a command separator or a
+  file path, on a port delay without a reference pin once routed, and on any
+  warning or error while the file is read.
+- In the same session ``check_setup`` must find every output with an output
+  delay and every input with an input delay, apart from ``clk``, the two
+  case analysis inputs and ``rst_n``. ``rst_n`` passes only with its setup
+  bound, and an endpoint without a check only with a setup check, which
+  leaves the first stage of the reset synchronizer. ``s_axis_tuser[7:2]``
+  drive nothing and are listed.
+
+On the routed layouts of fb6946f all six files of each revision passed both
+read-backs (``make handoff`` and ``make handoff-eco``). The ECO's files carry
+its own budgets, for example 500 ps on ``s_axis_tdata``. We also ran the
+check on a damaged copy of ahlen_gw_func_ss.sdc without the three commands
+of ``pt_out_valid``, and it failed with ``FAIL: pt_out_valid: output port
+missing set_output_delay``. Copies with a ``source`` of the sign-off's
+``sdc.tcl``, with a port that matches nothing and with a load read from the
+environment failed on those lines too.
+
+Two timers read the same files differently. OpenSTA 3.1 stops the clock at a
+clock gate whose test enable is held at 1, so in ``shift`` at SS it finds
+22,297 endpoints without a setup check, 11,921 of them scan inputs, where
+the router's timer finds none. It also times an output delay from the late clock arrival at the
+reference pin, without reconvergence credit, and read 98.2 ps at
+``pt_out_data[383]`` in ``func`` at SS where the router's timer reads 66.7 ps.

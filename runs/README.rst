@@ -218,3 +218,33 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-23_release_1_2.rst
+   * - spare cells in the base, whole sign-off run
+     - 4ed9343
+     - GDS, sign-off; SIGNOFF PASS
+     - +112.4 (sign-off)
+     - 0
+     - +10.7
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-23_spares.rst
+   * - hop limit, metal-only attempts 1 to 3
+     - 4ed9343 and the spare set before it
+     - routed on the base, stopped (setup)
+     - -534.9, -482.8, -290.8 (router's timing)
+     - down to -2,799.7
+     - +30.1 and better
+     - 0
+     - 0
+     - 53,782
+     - 2026-12-23_hop_limit.rst
+   * - hop limit, all-layer change
+     - d09dc55
+     - routed on the base, sign-off
+     - +39.8 (router's timing)
+     - 0
+     - +30.8
+     - 0
+     - 0
+     - 53,782
+     - 2026-12-23_hop_limit.rst
