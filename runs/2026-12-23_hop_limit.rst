@@ -98,3 +98,17 @@ Misses on the way
   before its end, beside two other sign-off runs.
 - The own equivalence job (``make hop-equiv``) ended undecided after 50
   minutes on those names, and was not run again.
+- The third run, on the escaped names, passed ``parasitics``, ``grid``,
+  ``ir``, ``lvs``, ``slack`` and ``electrical``, and failed ``equiv`` and
+  ``rtl`` on the 8 hop limit registers::
+
+      FAIL  equiv        5 of 6 items passed, 768 s
+              fail registers: 8 of 12124 registers' next states differ from the synthesised netlist: u_encap.hop_limit[0], ...
+      FAIL  rtl          5 of 6 items passed, 1215 s
+              fail registers: 8 of 12124 registers' next states differ from the RTL: u_encap.hop_limit[0], ...
+
+  A simulation of the routed netlist (written from the final database)
+  against the synthesized patched netlist, with the same random states, found
+  all 16,494 points equal, and the patch finder's SAT proof covered these
+  registers. The cause of the difference is not found, and both checks stand
+  in ``signoff/pending`` as open.

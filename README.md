@@ -35,9 +35,9 @@ base (doc/integration.rst).
   attempts (-291 ps at best), so the all-layer change stands in (90 new
   gates, 9 spare flops, +39.8 ps setup in the router's timing) and the
   metal-only target is listed in `signoff/pending`. Its whole sign-off run
-  fails `equiv` on the 8 hop limit registers, which the patch's own proof
-  and simulation find equal; that is listed too, with its cause not yet
-  found (runs/2026-12-23_hop_limit.rst).
+  fails `equiv` and `rtl` on the 8 hop limit registers, which the patch's own
+  proof and simulation find equal; both are listed too, with their cause not
+  yet found (runs/2026-12-23_hop_limit.rst).
 - **Release 1.3 is not recorded.** `make signoff` of all three revisions on
   a clean checkout was not run in this round, so release 1.2 (b1db745) is
   still the last recorded release.
@@ -106,8 +106,7 @@ base of 4ed9343 (runs/2026-12-23_hop_limit.rst).
 | metal-only change: no cell added, removed, moved or resized, base layers kept | missed: -534.9, -482.8 and -290.8 ps at SS in three attempts; listed in `signoff/pending` | attempt 1 on the spare set before 4ed9343, attempts 2 and 3 on 4ed9343; `make hop HOP_NEW_CELLS=0` repeats the last |
 | all-layer change routed on the base | 90 new gates, 9 spare flops, 187 nets routed again, 0 violations; setup +39.8 ps, hold +30.8 ps (router's timing) | d09dc55, `make hop` |
 | patch equal to the synthesized patched RTL | proved at all 164 changed points and new registers by the patch finder | d09dc55, `make hop-patch` |
-| netlist equal to the synthesized netlist | fails on the 8 hop limit registers; listed in `signoff/pending` | d09dc55, hop run |
-| netlist equal to the patched RTL | undecided (`make hop-equiv`, 50 minutes) | d09dc55 |
+| netlist equal to the synthesized netlist and to the patched RTL | both fail on the 8 hop limit registers; listed in `signoff/pending`; `make hop-equiv` ended undecided after 50 minutes | d09dc55, hop run |
 | hand-off views, plain SDC per mode and corner | built and checked | d09dc55, `make handoff-hop` |
 | sign-off verdict | the hop run had not ended when this was written | d09dc55, hop run |
 
