@@ -112,3 +112,14 @@ Misses on the way
   all 16,494 points equal, and the patch finder's SAT proof covered these
   registers. The cause of the difference is not found, and both checks stand
   in ``signoff/pending`` as open.
+
+The third run ended::
+
+    SIGNOFF FAIL ahlen_gw_hop (not signed off): 25 passed; failed: equiv, rtl, goals; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+``goals`` counts 99 cells added and 9 removed, because the 9 spare flops
+renamed to the new registers count as removed under their spare names and
+added under the new ones. Each failure now has its row in
+``signoff/pending``; the run had read the list before the equiv, rtl and
+cells_removed rows were written, and no run has been made with them. The run
+wrote the revision's row of ``runs/signoff.csv``.

@@ -108,7 +108,7 @@ base of 4ed9343 (runs/2026-12-23_hop_limit.rst).
 | patch equal to the synthesized patched RTL | proved at all 164 changed points and new registers by the patch finder | d09dc55, `make hop-patch` |
 | netlist equal to the synthesized netlist and to the patched RTL | both fail on the 8 hop limit registers; listed in `signoff/pending`; `make hop-equiv` ended undecided after 50 minutes | d09dc55, hop run |
 | hand-off views, plain SDC per mode and corner | built and checked | d09dc55, `make handoff-hop` |
-| sign-off verdict | the hop run had not ended when this was written | d09dc55, hop run |
+| sign-off verdict | SIGNOFF FAIL: 25 passed; failed equiv, rtl and goals (cells_added 99, cells_removed 9); open frozen. Every failure is now a row of `signoff/pending`, which the run read before the equiv, rtl and cells_removed rows were added | d09dc55, hop run |
 
 The locked limits give the planned size of 48,000 cells, and both sign-off's
 size check and the own cell check hold the synthesized netlist to 1.5 times
