@@ -42,8 +42,10 @@ base (doc/integration.rst).
   a clean checkout was not run in this round, so release 1.2 (b1db745) is
   still the last recorded release.
 
-Open items stand in `signoff/pending`: the hop limit revision's metal-only
-target (`ahlen_gw_hop:frozen`, `ahlen_gw_hop:goals:cells_added`). The
+Open items stand in `signoff/pending`, all of the hop limit revision: its
+metal-only target (`ahlen_gw_hop:frozen`, `ahlen_gw_hop:goals:cells_added`,
+`ahlen_gw_hop:goals:cells_removed`) and its two comparisons
+(`ahlen_gw_hop:equiv`, `ahlen_gw_hop:rtl`). The
 `lock_macro_power` row is gone: the locked macro power is larger than the
 specification's, and a pass at it covers the specification's load
 (doc/plan.rst, "Power grid and IR drop").
