@@ -10,7 +10,12 @@ from pathlib import Path
 
 from netlist_sim import MASK, Prover, Simulator, read_liberty, read_netlist, verilog_function
 
-HELD = {"scan_en": 0, "test_mode": 0}
+# Only the scan enable is held, as in the functional mode of the equivalence
+# comparison. test_mode stays free: it takes the reset past its synchronizer,
+# so a net that equals the reset only while test_mode is low is no cut for it.
+# Holding test_mode too gave a patch whose hop limit registers the comparison
+# found different (runs/2026-12-24_hop_limit_signoff.rst).
+HELD = {"scan_en": 0}
 SPARE_PATTERN = re.compile(r"^spare_c\d+_")
 BUFFER_FUNCTIONS = {"A"}
 
@@ -608,10 +613,9 @@ def apply(args):
                       ("connect", buffer, "Y", buffered)]
     edits = [edit for edit in edits if edit[0] == "net"] + [edit for edit in edits if edit[0] != "net"]
     edits = [("cell", name, cell, str(point[0]), str(point[1])) for name, cell, point in created] + edits
-    # A spare flop takes its register's name, so that the equivalence check
-    # pairs them.
-    edits += [("rename", spare, register.replace("[", "\\[").replace("]", "\\]"))
-              for register, spare in sorted(register_spare.items())]
+    # A spare flop keeps its own name: a new name counts as one cell removed
+    # and one added, and the equivalence check pairs registers by function
+    # where names differ. The report gives each spare's register.
 
     # CHECK BY SIMULATION AND PROOF
     # The edited base must give every register, clock gate, macro pin and
@@ -623,7 +627,8 @@ def apply(args):
             edited[edit[1]][1].pop(edit[2], None)
         elif edit[0] == "connect":
             edited[edit[1]][1][edit[2]] = edit[3]
-    # A spare flop holds the complement of its register.
+    # For the check alone, each spare flop is taken under its register's name,
+    # and with --complement it holds the complement of that register.
     renamed = {spare: register for register, spare in register_spare.items()}
     edited = {renamed.get(name, name): value for name, value in edited.items()}
     netlist = dict(base_netlist)
