@@ -28,6 +28,25 @@ def strip_ports(text, top, ports):
     return text[:start] + kept + text[end:]
 
 
+def rename_instances(text, path):
+    """Gives instances the names that a list of 'OLD NEW' lines holds."""
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 2:
+            sys.exit(f"eq_job: {path}:{number}: not 'OLD NEW': {line}")
+        old, new = words
+        escaped = "\\" + new + " "
+        if re.search(r"^\s*\S+\s+" + re.escape(escaped), text, re.M):
+            sys.exit(f"eq_job: {path}:{number}: the netlist already has an instance {new}")
+        pattern = re.compile(r"^(\s*\S+\s+)" + re.escape(old) + r"(\s*\()", re.M)
+        text, count = pattern.subn(lambda found: found.group(1) + escaped + found.group(2), text)
+        if count != 1:
+            sys.exit(f"eq_job: {path}:{number}: {count} instances named {old}, not one")
+    return text
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -43,6 +62,7 @@ def main():
     parser.add_argument("--liberty-list", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
+    parser.add_argument("--rename-list", help="lines 'OLD NEW': instances of the netlist's copy that take the names of the registers that they stand for")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=4)
@@ -55,7 +75,10 @@ def main():
     inputs.mkdir(parents=True, exist_ok=True)
 
     netlist = Path(args.netlist).read_text()
-    (inputs / "net.v").write_text(strip_ports(netlist, args.top, args.remove_port))
+    netlist = strip_ports(netlist, args.top, args.remove_port)
+    if args.rename_list:
+        netlist = rename_instances(netlist, args.rename_list)
+    (inputs / "net.v").write_text(netlist)
 
     for name in ("ref.v", "ref.v.boxes", "ref.findings"):
         if not (inputs / name).is_file():

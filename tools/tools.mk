@@ -23,8 +23,8 @@ CTS_ARGS = -max_skew 30
 ECO_ROUTER_ARGS = -skip_cell_moves -hold_missed_only
 
 # EQUIVALENCE
-# $(call prove_equal,JOB_DIR,NETLIST) proves NETLIST equal to the RTL in
-# JOB_DIR, which must be a real path. The scan enable is held low and the scan
+# $(call prove_equal,JOB_DIR,NETLIST[,JOB_ARGS]) proves NETLIST equal to the
+# RTL in JOB_DIR, which must be a real path; JOB_ARGS go to the job script. The scan enable is held low and the scan
 # outputs are taken off both sides, since the RTL ties them low.
 EQ_WALL_S ?= 3600
 EQ_TOOLS := tools/eq_job.py
@@ -38,7 +38,7 @@ define prove_equal
 	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	@$(PYTHON) $(EQ_TOOLS) --dir $(1) --top $(TOP) --netlist $(2) --stages $(SYNTH_DIR)/stages \
 	  --liberty-list $(SYNTH_DIR)/liberty.txt --remove-port scan_out --constant scan_en=0 \
-	  --clock clk --wall $(EQ_WALL_S) --threads $(THREADS)
+	  --clock clk --wall $(EQ_WALL_S) --threads $(THREADS) $(3)
 	@cd $(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict" run.log; \
 	  if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, see $(1)/run.log"; exit 1; fi
