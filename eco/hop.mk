@@ -87,10 +87,11 @@ $(HOP_PATCH_DIR)/mapped.v: $(HOP_PATCH_DIR)/hop_patch.v $(HOP_PATCH_DIR)/spare_c
 $(HOP_PATCH_DIR)/apply.sha256: $(HOP_PATCH_DIR)/mapped.v $(HOP_PATCH_DIR)/patch.json $(HOP_BASE_DIR)/final.def FORCE
 	$(call input_stamp,$(HOP_PATCH_DIR)/mapped.v $(HOP_PATCH_DIR)/patch.json $(HOP_BASE_DIR)/final.def $(HOP_PATCH_TOOLS),$(HOP_NEW_CELLS))
 
-$(HOP_PATCH_DIR)/edits.txt $(HOP_PATCH_DIR)/patch.rpt &: $(HOP_PATCH_DIR)/apply.sha256
+$(HOP_PATCH_DIR)/edits.txt $(HOP_PATCH_DIR)/patch.rpt $(HOP_PATCH_DIR)/registers.txt &: $(HOP_PATCH_DIR)/apply.sha256
 	cd eco && $(PYTHON) hop_patch.py apply --base $(BUILD_DIR)/hop/patch/base.v --new $(BUILD_DIR)/hop/synth/$(TOP).v \
 	  --def $(abspath $(HOP_BASE_DIR))/final.def --state $(BUILD_DIR)/hop/patch/patch.json --mapped $(BUILD_DIR)/hop/patch/mapped.v \
 	  --liberty-list $(BUILD_DIR)/synth/liberty.txt --edits $(BUILD_DIR)/hop/patch/edits.txt --report $(BUILD_DIR)/hop/patch/patch.rpt \
+	  --registers $(BUILD_DIR)/hop/patch/registers.txt \
 	  $(if $(filter 1,$(HOP_NEW_CELLS)),--new-cells)
 
 hop-patch: $(HOP_PATCH_DIR)/edits.txt
@@ -125,14 +126,16 @@ $(HOP_DIR)/$(TOP).v: $(HOP_DIR)/$(TOP).v.sha256
 hop: $(HOP_OUTPUTS) $(HOP_DIR)/$(TOP).v
 
 # EQUIVALENCE
-# The routed netlist against the patched RTL.
-$(HOP_EQ_DIR)/inputs.sha256: $(HOP_DIR)/$(TOP).v $(HOP_DESIGN) FORCE
-	$(call input_stamp,$(HOP_RTL_FILES) $(HOP_DIR)/$(TOP).v $(HOP_NETLIST) $(EQ_TOOLS),$(THREADS) $(EQ_WALL_S))
+# The routed netlist against the patched RTL. The spare flops keep their
+# names in the layout; the job's copy of the netlist gives them their
+# registers' names, so that registers pair by name as in the base.
+$(HOP_EQ_DIR)/inputs.sha256: $(HOP_DIR)/$(TOP).v $(HOP_DESIGN) $(HOP_PATCH_DIR)/registers.txt FORCE
+	$(call input_stamp,$(HOP_RTL_FILES) $(HOP_DIR)/$(TOP).v $(HOP_NETLIST) $(HOP_PATCH_DIR)/registers.txt $(EQ_TOOLS),$(THREADS) $(EQ_WALL_S))
 
 $(HOP_EQ_DIR)/passed: RTL_FILES = $(HOP_RTL_FILES)
 $(HOP_EQ_DIR)/passed: SYNTH_DIR = $(HOP_SYNTH_DIR)
 $(HOP_EQ_DIR)/passed: $(HOP_EQ_DIR)/inputs.sha256
-	$(call prove_equal,$(HOP_EQ_DIR),$$(cd $(HOP_DIR) && pwd -P)/$(TOP).v)
+	$(call prove_equal,$(HOP_EQ_DIR),$$(cd $(HOP_DIR) && pwd -P)/$(TOP).v,--rename-list $(BUILD_DIR)/hop/patch/registers.txt)
 
 hop-equiv: $(HOP_EQ_DIR)/passed
 

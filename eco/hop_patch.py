@@ -680,6 +680,10 @@ def apply(args):
                f"{sum(1 for r in state['rewires'] if r.get('point'))} pins rewired, {len(made)} new nets; "
                f"{len(touched)} points proved equal to the new netlist, {len(new_targets)} compared by simulation")
     Path(args.report).write_text(summary + "\n\n" + "\n".join(lines) + "\n")
+    # Each spare flop and the register that it stands for, for equivalence
+    # jobs that pair registers by name.
+    Path(args.registers).write_text("".join(f"{spare} {register}\n"
+                                            for register, spare in sorted(register_spare.items())))
     print(summary)
 
 
@@ -705,6 +709,7 @@ def main():
     applier.add_argument("--liberty-list", required=True)
     applier.add_argument("--edits", required=True)
     applier.add_argument("--report", required=True)
+    applier.add_argument("--registers", required=True, help="lines 'SPARE REGISTER' for the new registers")
     applier.add_argument("--new-cells", action="store_true", help="new cells in place of spare gates")
     args = parser.parse_args()
     {"find": find, "library": library, "apply": apply}[args.command](args)
