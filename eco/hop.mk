@@ -132,8 +132,11 @@ hop: $(HOP_OUTPUTS) $(HOP_DIR)/$(TOP).v
 $(HOP_EQ_DIR)/inputs.sha256: $(HOP_DIR)/$(TOP).v $(HOP_DESIGN) $(HOP_PATCH_DIR)/registers.txt FORCE
 	$(call input_stamp,$(HOP_RTL_FILES) $(HOP_DIR)/$(TOP).v $(HOP_NETLIST) $(HOP_PATCH_DIR)/registers.txt $(EQ_TOOLS),$(THREADS) $(EQ_WALL_S))
 
-$(HOP_EQ_DIR)/passed: RTL_FILES = $(HOP_RTL_FILES)
-$(HOP_EQ_DIR)/passed: SYNTH_DIR = $(HOP_SYNTH_DIR)
+# The job's own settings are private, since prerequisites would inherit them
+# and take other inputs, which made the patched synthesis and the patch run
+# again whenever make hop and make hop-equiv took turns.
+$(HOP_EQ_DIR)/passed: private RTL_FILES = $(HOP_RTL_FILES)
+$(HOP_EQ_DIR)/passed: private SYNTH_DIR = $(HOP_SYNTH_DIR)
 $(HOP_EQ_DIR)/passed: $(HOP_EQ_DIR)/inputs.sha256
 	$(call prove_equal,$(HOP_EQ_DIR),$$(cd $(HOP_DIR) && pwd -P)/$(TOP).v,--rename-list $(BUILD_DIR)/hop/patch/registers.txt)
 
