@@ -3,13 +3,13 @@ Ahlen-GW design review
 
 The findings below came from reviews of the plan before design work. Each one
 was shown with a concrete case worked through the plan, and each fix is now
-part of the design plan and the interface specification. DR-1 to DR-14 are
-the first findings, and R2-1 to R2-4 came from a second reading of the plan
-after those fixes. R3-1 to R3-4 came from the release review of release 1.2,
-and R4-1 to R4-8 from a review of the hop limit change and the spare plan by
-a reader who had no part in them and read only the requirements, the plan
-and the change. R2-2 replaces the asynchronous reset assertion that DR-7
-first chose.
+part of the design plan and the interface specification. DR-1 to DR-14 are the
+first findings, and R2-1 to R2-4 came from a second reading of the plan after
+those fixes. R3-1 to R3-4 came from the release review of release 1.2, and
+R4-1 to R4-8 from a review of the hop limit change and the spare plan by a
+reader who had no part in them and read only the requirements, the plan and
+the change. R4-9 came from the hop limit revision's sign-off run. R2-2
+replaces the asynchronous reset assertion that DR-7 first chose.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +215,8 @@ first chose.
      - The base has no spare cells, so a fix found after the masks are made
        needs every layer.
      - medium
-     - 27 clusters of 22 spare cells, one for every 700 registers of a unit
-       (doc/plan.rst, "Spare cells").
+     - 23 clusters of 22 spare cells (506 cells), one for every 1,000
+       registers of a unit (doc/plan.rst, "Spare cells").
      - ``make check-cells`` (spares listed apart), the hop limit revision
    * - R4-1
      - The hop limit access is carried as local target 5. If any base decode
@@ -284,6 +284,19 @@ first chose.
        revision. Software tells the revisions apart by a read of 0x31 index
        1, which is an error on the base revisions.
      - none (listed)
+
+   * - R4-9
+     - The patch finder and its check held ``test_mode`` at 0 as well as
+       ``scan_en``. ``test_mode`` takes the reset past its synchronizer, so
+       the patch took the synchronizer's output as the reset of the hop
+       limit register, which equals the reset only while ``test_mode`` is
+       low. The sign-off comparisons, which hold only ``scan_en``, found the
+       8 hop limit registers different.
+     - high
+     - The finder and its check hold only ``scan_en`` at 0. The old patch,
+       checked with that hold, fails at the 8 registers; the new one is
+       proved (runs/2026-12-24_hop_limit_signoff.rst).
+     - sign-off ``equiv`` and ``rtl`` of ``ahlen_gw_hop``, ``make hop-equiv``
 
 Each row names the bench run or flow report that covers it, whether or not
 that run exists yet. Bench runs carry the names used by the testbench, and

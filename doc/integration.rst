@@ -70,21 +70,25 @@ the frozen sources in build/hop/src/ (``make hop-src``). The script then:
   every gate a spare of its kind near the logic that it joins, and gives a
   gate that drives a register's data pin the spare nearest that pin
   (``eco/hop_patch.py apply``). It proves again that the edited base gives
-  every changed point the new netlist's function;
+  every changed point the new netlist's function. Both steps hold only
+  ``scan_en`` at 0, as the functional-mode comparison does; ``test_mode``
+  stays free, since it takes the reset past its synchronizer;
 - makes the edits on the routed database and routes only the touched nets
   (``eco/hop_route.tcl``). No base cell is removed, moved or resized, and
   the stage fails if one is.
 
-The metal-only change, with every gate on a spare cell, missed setup at SS
-on the header bits in three attempts (-535, -483 and -291 ps,
+The metal-only change, with every gate on a spare cell, missed setup at SS on
+the header bits in three attempts (-535, -483 and -291 ps,
 runs/2026-12-23_hop_limit.rst), and stays as a target in ``signoff/pending``.
-The delivered revision is the all-layer change (``HOP_NEW_CELLS = 1``): its
-90 gates are new cells beside the logic that they join, legalized with every
-base cell locked, and the nine new registers are spare flops renamed to the
-registers' names. On the base of 4ed9343 it routed 187 nets again with no
-violation, at +39.8 ps setup and +30.8 ps hold at SS in the router's timing
-(runs/2026-12-23_hop_limit.rst). ``make hop HOP_NEW_CELLS=0`` repeats the
-metal-only attempt.
+The delivered revision is the all-layer change (``HOP_NEW_CELLS = 1``): its 90
+gates are new cells beside the logic that they join, legalized with every base
+cell locked, and the nine new registers are spare flops, which keep their
+spare names (``patch.rpt`` and ``registers.txt`` in the build give each
+spare's register, and runs/2026-12-24_hop_limit_signoff.rst lists them; the
+equivalence comparison pairs them by function). On the base of 4ed9343 it
+routed 189 nets again with no violation; sign-off found setup +73.9 ps and
+hold +10.7 ps (runs/2026-12-24_hop_limit_signoff.rst). ``make hop
+HOP_NEW_CELLS=0`` repeats the metal-only attempt.
 
 The same script would make the change on the I/O revision: ``make hop`` with
 ``HOP_BASE_DIR=build/eco`` takes the I/O revision's routed database and

@@ -248,3 +248,13 @@ the cause and what followed.
      - 0
      - 53,782
      - 2026-12-23_hop_limit.rst
+   * - hop limit, all-layer change with the reset cut corrected, whole sign-off run
+     - 6532f05
+     - routed on the base, sign-off; SIGNOFF OPEN on the metal-only target alone
+     - +73.9 (sign-off); +42.3 (router's timing)
+     - 0
+     - +10.7
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-24_hop_limit_signoff.rst

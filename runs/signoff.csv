@@ -35,16 +35,16 @@ ahlen_gw_eco,wire_length_um,798095
 ahlen_gw_hop,bench_egress_beats_per_cycle,1
 ahlen_gw_hop,bench_latency_cycles,14
 ahlen_gw_hop,bench_mpps,500
-ahlen_gw_hop,cell_area_um2,7492.05
+ahlen_gw_hop,cell_area_um2,7492.11
 ahlen_gw_hop,core_area_um2,53781.8
 ahlen_gw_hop,die_area_um2,54924.8
-ahlen_gw_hop,excepted_endpoints,662
+ahlen_gw_hop,excepted_endpoints,664
 ahlen_gw_hop,exceptions,8
-ahlen_gw_hop,hold_slack_ns,0.010656
+ahlen_gw_hop,hold_slack_ns,0.010653
 ahlen_gw_hop,max_delays_ns,11
 ahlen_gw_hop,period_ns,1
-ahlen_gw_hop,power_mw,158.628
-ahlen_gw_hop,setup_slack_ns,0.071442
+ahlen_gw_hop,power_mw,158.629
+ahlen_gw_hop,setup_slack_ns,0.073861
 ahlen_gw_hop,synth_cells,33699
 ahlen_gw_hop,timed_endpoints,56149
-ahlen_gw_hop,wire_length_um,765485
+ahlen_gw_hop,wire_length_um,765528
