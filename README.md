@@ -31,24 +31,26 @@ base (doc/integration.rst).
 - **I/O ECO: signed off** on the ECO of the base of 4ed9343: the whole run
   `signoff run signoff/ahlen_gw_eco.toml --record` ended SIGNOFF PASS with 30
   checks passed and wrote the ECO's row of `runs/signoff.csv`.
-- **Hop limit revision: open.** The metal-only change missed setup in three
-  attempts (-291 ps at best), so the all-layer change stands in (90 new
-  gates, 9 spare flops, +39.8 ps setup in the router's timing) and the
-  metal-only target is listed in `signoff/pending`. Its whole sign-off run
-  fails `equiv` and `rtl` on the 8 hop limit registers, which the patch's own
-  proof and simulation find equal; both are listed too, with their cause not
-  yet found (runs/2026-12-23_hop_limit.rst).
+- **Hop limit revision: SIGNOFF OPEN on its metal-only target alone.** The
+  metal-only change missed setup in three attempts (-291 ps at best), so the
+  all-layer change stands in (90 new gates, 9 spare flops). Its whole run
+  `signoff run signoff/ahlen_gw_hop.toml --record` on the layout of 6532f05
+  ended SIGNOFF OPEN with 27 checks passed, `equiv` and `rtl` among them;
+  only `frozen` and `goals` (cells_added 90) are open, both listed in
+  `signoff/pending` (runs/2026-12-24_hop_limit_signoff.rst). The earlier
+  `equiv` and `rtl` misses came from the patch finder holding `test_mode`
+  at 0, which let the reset synchronizer's output stand in for the reset.
 - **Release 1.3 is not recorded.** `make signoff` of all three revisions on
   a clean checkout was not run in this round, so release 1.2 (b1db745) is
   still the last recorded release.
 
-Open items stand in `signoff/pending`, all of the hop limit revision: its
-metal-only target (`ahlen_gw_hop:frozen`, `ahlen_gw_hop:goals:cells_added`,
-`ahlen_gw_hop:goals:cells_removed`) and its two comparisons
-(`ahlen_gw_hop:equiv`, `ahlen_gw_hop:rtl`). The
-`lock_macro_power` row is gone: the locked macro power is larger than the
+Open items stand in `signoff/pending`, both of the hop limit revision's
+metal-only target (`ahlen_gw_hop:frozen`, `ahlen_gw_hop:goals:cells_added`).
+The `lock_macro_power` row is gone: the locked macro power is larger than the
 specification's, and a pass at it covers the specification's load
-(doc/plan.rst, "Power grid and IR drop").
+(doc/plan.rst, "Power grid and IR drop"). Two mutant survivors of the bench,
+outside the hop logic, are taken as equivalent by reasoning and have no new
+test (runs/2026-12-24_hop_limit_signoff.rst, "Mutant survivors").
 
 **RTL freeze**: the RTL is frozen at commit 447bc85 (doc/plan.rst, "RTL freeze
 and outline"). The floorplan takes the frozen die (330.357 x 166.259 um,
@@ -99,18 +101,21 @@ ended SIGNOFF PASS with 30 checks passed.
 
 Hop limit revision (target 0x31 index 1, reset 64; the specification's
 change is eco/hop/spec.patch). "Hop run" is the whole run `signoff run
-signoff/ahlen_gw_hop.toml --record` on the all-layer change of d09dc55 on the
-base of 4ed9343 (runs/2026-12-23_hop_limit.rst).
+signoff/ahlen_gw_hop.toml --record` on the all-layer change of 6532f05 on the
+base of 4ed9343 (runs/2026-12-24_hop_limit_signoff.rst).
 
 | target | hop limit revision | commit, run |
 | --- | --- | --- |
-| bench, coverage, mutants on the patched RTL | pass (12 runs; two mutant survivors, both outside the hop logic) | d09dc55, hop run |
-| metal-only change: no cell added, removed, moved or resized, base layers kept | missed: -534.9, -482.8 and -290.8 ps at SS in three attempts; listed in `signoff/pending` | attempt 1 on the spare set before 4ed9343, attempts 2 and 3 on 4ed9343; `make hop HOP_NEW_CELLS=0` repeats the last |
-| all-layer change routed on the base | 90 new gates, 9 spare flops, 187 nets routed again, 0 violations; setup +39.8 ps, hold +30.8 ps (router's timing) | d09dc55, `make hop` |
-| patch equal to the synthesized patched RTL | proved at all 164 changed points and new registers by the patch finder | d09dc55, `make hop-patch` |
-| netlist equal to the synthesized netlist and to the patched RTL | both fail on the 8 hop limit registers; listed in `signoff/pending`; `make hop-equiv` ended undecided after 50 minutes | d09dc55, hop run |
-| hand-off views, plain SDC per mode and corner | built and checked | d09dc55, `make handoff-hop` |
-| sign-off verdict | SIGNOFF FAIL: 25 passed; failed equiv, rtl and goals (cells_added 99, cells_removed 9); open frozen. Every failure is now a row of `signoff/pending`, which the run read before the equiv, rtl and cells_removed rows were added | d09dc55, hop run |
+| bench, coverage, mutants on the patched RTL | pass (12 runs; two mutant survivors, both outside the hop logic, reasoned equivalent) | 6532f05, hop run |
+| metal-only change: no cell added, removed, moved or resized, base layers kept | missed: -534.9, -482.8 and -290.8 ps at SS in three attempts; listed in `signoff/pending` | attempt 1 on the spare set before 4ed9343, attempts 2 and 3 on 4ed9343 (runs/2026-12-23_hop_limit.rst); `make hop HOP_NEW_CELLS=0` repeats the last |
+| all-layer change routed on the base | 90 new gates, 9 spare flops under their own names, 189 nets routed again, 0 violations; cells_added 90, cells_removed, moved and resized 0 | 6532f05, `make hop`, hop run |
+| patch equal to the synthesized patched RTL | proved at all 164 changed points and new registers by the patch finder | 6532f05, `make hop-patch` |
+| netlist equal to the synthesized netlist and to the patched RTL | proved (equiv, rtl); `make hop-equiv` equivalent | 6532f05, hop run; ac8e429, `make hop-equiv` |
+| setup and hold, both modes, SS/TT/FF | setup +73.9 ps, hold +10.7 ps | 6532f05, hop run |
+| static IR drop at most 3% | 2.78% worst (VSS), VDD 2.65% | 6532f05, hop run |
+| power on the workload | 158.63 mW; standard cells 20.42 mW | 6532f05, hop run |
+| hand-off views, plain SDC per mode and corner | built and checked; clock to output 557.4 ps at SS | 6532f05, `make handoff-hop` |
+| sign-off verdict | SIGNOFF OPEN: 27 passed; open frozen and goals (cells_added), both in `signoff/pending` | 6532f05, hop run |
 
 The locked limits give the planned size of 48,000 cells, and both sign-off's
 size check and the own cell check hold the synthesized netlist to 1.5 times
