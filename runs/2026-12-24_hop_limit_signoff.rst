@@ -119,6 +119,20 @@ combinational 6.96) and macros 138.21 mW; static drop VDD 2.65% at
 ``u_delay_fifo.u_fifo_bank6``, VSS 2.78% at ``prefix_bank[0].u_sram``. The
 run wrote the revision's row of ``runs/signoff.csv`` again.
 
+Before and after, sign-off's figures of the base (runs/2026-12-23_spares.rst)
+against this run:
+
+================================  ==============  ==============
+figure                            base, 4ed9343   hop, 6532f05
+================================  ==============  ==============
+setup, SS                         +112.4 ps       +73.9 ps
+hold, FF                          +10.7 ps        +10.7 ps
+power on the workload             158.61 mW       158.63 mW
+placed standard cells             45,129          45,219
+cell area                         7,483.5 um2     7,492.1 um2
+wire length                       763,466 um      765,528 um
+================================  ==============  ==============
+
 Open: only the metal-only target, ``ahlen_gw_hop:frozen`` (base_layers:
 the new gates and the fill around them) and
 ``ahlen_gw_hop:goals:cells_added`` (90), both rows of ``signoff/pending``
