@@ -258,3 +258,13 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-24_hop_limit_signoff.rst
+   * - release 1.3, ``make signoff`` on a clean checkout
+     - 2a3ed07
+     - three revisions to GDS, own checks, three sign-off runs; base SIGNOFF PASS, I/O ECO SIGNOFF PASS, hop limit SIGNOFF OPEN (metal-only target)
+     - +112.4 base, +68.8 I/O ECO, +73.9 hop (sign-off)
+     - 0
+     - +10.7 base, +7.6 I/O ECO, +10.7 hop
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-24_release_1_3.rst

@@ -40,9 +40,11 @@ base (doc/integration.rst).
   `signoff/pending` (runs/2026-12-24_hop_limit_signoff.rst). The earlier
   `equiv` and `rtl` misses came from the patch finder holding `test_mode`
   at 0, which let the reset synchronizer's output stand in for the reset.
-- **Release 1.3 is not recorded.** `make signoff` of all three revisions on
-  a clean checkout was not run in this round, so release 1.2 (b1db745) is
-  still the last recorded release.
+- **Release 1.3 is commit 2a3ed07** (runs/2026-12-24_release_1_3.rst):
+  `make signoff` on a clean clone passed every step; the base and the I/O
+  ECO ended SIGNOFF PASS and the hop limit revision SIGNOFF OPEN on its
+  metal-only target alone. Commits after 2a3ed07 change only the README and
+  the run records.
 
 Open items stand in `signoff/pending`, both of the hop limit revision's
 metal-only target (`ahlen_gw_hop:frozen`, `ahlen_gw_hop:goals:cells_added`).
@@ -71,8 +73,8 @@ round did not measure again.
 | setup and hold, both modes, SS/TT/FF, extracted | setup +112.4 ps, hold +10.7 ps | 4ed9343, sign-off run |
 | slew, capacitance, fanout, port buffers | pass | 4ed9343, sign-off run |
 | routing, DRC, LVS by tracing | pass; router and route check 0 violations | 4ed9343, sign-off run |
-| static IR drop at most 3% | pass (figures not kept, runs/2026-12-23_spares.rst); 2.78% worst in the ECO run on the same grid and cells | 4ed9343, sign-off run |
-| power on the workload | 158.61 mW, with the locked macro power; standard cells 20.64 mW in the ECO run (clock 4.59, sequential 8.87, combinational 7.18) | 4ed9343, sign-off run |
+| static IR drop at most 3% | VDD 2.65%, VSS 2.78% (at `prefix_bank[0]`) | 2a3ed07, release run (the same layout) |
+| power on the workload | 158.61 mW, with the locked macro power; standard cells 20.41 mW (clock 4.59, sequential 8.87, combinational 6.95) | 4ed9343, sign-off run; breakdown from the release run on 2a3ed07 |
 | global route with no overflow | 0 at the first route | 4ed9343, `make route` |
 | about 48,000 placed standard cells | 45,129 routed, of them 506 spare cells (23 clusters), listed apart; 34,214 synthesized | 4ed9343, `make check-cells` |
 | SLVT at most 25% of cells | 0.8% (routed netlist) | 4ed9343, `make check-cells` |
@@ -95,7 +97,7 @@ ended SIGNOFF PASS with 30 checks passed.
 | slew, capacitance, fanout, port buffers | pass | 4ed9343, ECO run |
 | netlist equal to the unchanged RTL | proved (equiv, rtl) | 4ed9343, ECO run |
 | static IR drop at most 3% | 2.78% worst | 4ed9343, ECO run |
-| power on the workload | 158.84 mW | 4ed9343, ECO run |
+| power on the workload | 158.84 mW; standard cells 20.64 mW (clock 4.59, sequential 8.87, combinational 7.18) | 4ed9343, ECO run |
 | routing, DRC, LVS by tracing | pass | 4ed9343, ECO run |
 | hand-off views, plain SDC per mode and corner | built and checked; clock to output 582.9 ps at SS | 4ed9343, `make handoff-eco` |
 
@@ -115,7 +117,7 @@ base of 4ed9343 (runs/2026-12-24_hop_limit_signoff.rst).
 | static IR drop at most 3% | 2.78% worst (VSS), VDD 2.65% | 6532f05, hop run |
 | power on the workload | 158.63 mW; standard cells 20.42 mW | 6532f05, hop run |
 | hand-off views, plain SDC per mode and corner | built and checked; clock to output 557.4 ps at SS | 6532f05, `make handoff-hop` |
-| sign-off verdict | SIGNOFF OPEN: 27 passed; open frozen and goals (cells_added), both in `signoff/pending` | 6532f05, hop run |
+| sign-off verdict | SIGNOFF OPEN: 27 passed; open frozen and goals (cells_added), both in `signoff/pending`; 28 passed in the release run, whose record check compared 18 of 18 figures | 6532f05, hop run; 2a3ed07, release run |
 
 The locked limits give the planned size of 48,000 cells, and both sign-off's
 size check and the own cell check hold the synthesized netlist to 1.5 times
@@ -123,13 +125,19 @@ that (72,000).
 
 ## Release
 
-**Release 1.2 is commit b1db745**, the last recorded release
-(runs/2026-12-23_release_1_2.rst): `make signoff` on a clean clone passed
-every build step and own check, and both revisions ended SIGNOFF PASS.
-Release 1.3 (spare cells, the hop limit revision, stand-alone hand-off SDCs)
-is not recorded: its `make signoff` run on a clean checkout is still to be
-made.
+**Release 1.3 is commit 2a3ed07** (runs/2026-12-24_release_1_3.rst): `make
+signoff` on a clean clone, with an empty build folder and an empty HOME,
+took 103 minutes (16 to build the three revisions and run the own checks,
+43 for the base's and the I/O revision's sign-off runs side by side, 45 for
+the hop limit revision's). Every step passed; `ahlen_gw` ended SIGNOFF PASS
+(30 passed, record check 18 of 18, faults 7 of 7), `ahlen_gw_eco` SIGNOFF
+PASS (31 passed, record check 19 of 19) and `ahlen_gw_hop` SIGNOFF OPEN (28
+passed, record check 18 of 18) with only its metal-only target open
+(`frozen`, `goals` cells_added 90, both in `signoff/pending`). The three
+layouts rebuilt byte for byte.
 
+Release 1.2 (b1db745, runs/2026-12-23_release_1_2.rst) signed off the base
+and the I/O ECO before the spare cells.
 Releases 1.1 (5c2221e) and 1.0 (bc92586) ended SIGNOFF OPEN on the static IR
 drop (runs/2026-12-23_release_1_1.rst, runs/2026-12-23_release_1_0.rst).
 
@@ -156,8 +164,7 @@ signoff/ahlen_gw_eco.toml side by side and on signoff/ahlen_gw_hop.toml after
 them (three at once ran out of memory). Every step runs even when an earlier
 one fails, and the target fails unless every step passes and every run ends
 in SIGNOFF PASS or in SIGNOFF OPEN with only the rows of `signoff/pending`.
-Release 1.2's two-revision run took 102 minutes; the three-revision run has
-not been timed yet.
+Release 1.3's three-revision run took 103 minutes on 15 cores.
 
 Other targets: `make place` (through placement repair), `make cts`, `make route`
 (to the routed database), `make gds`, `make pictures`, `make picture`,
