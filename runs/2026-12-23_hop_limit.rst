@@ -123,3 +123,12 @@ added under the new ones. Each failure now has its row in
 ``signoff/pending``; the run had read the list before the equiv, rtl and
 cells_removed rows were written, and no run has been made with them. The run
 wrote the revision's row of ``runs/signoff.csv``.
+
+Later finding
+-------------
+
+The cause of the ``equiv`` and ``rtl`` misses was found in the next round:
+the patch finder held ``test_mode`` at 0, so the reset synchronizer's output
+stood in for the reset of the hop limit register
+(runs/2026-12-24_hop_limit_signoff.rst). The figures above stay those of
+d09dc55.
