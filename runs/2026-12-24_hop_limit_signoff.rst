@@ -48,7 +48,10 @@ the synthesis stages, and ended undecided ("no relation between the
 registers was found") on spare names. Its copy of the routed netlist now
 gives each spare flop its register's name from ``registers.txt``, which the
 patch writes (c794e8c, 3f86797); it then ended EQUIVALENT (exit 0) in about
-three minutes. Before the hold was corrected, the same job with renamed
+three minutes. The job script stops on a list line whose old name is not
+found exactly once, or whose new name is taken: given a line naming
+``spare_c99_x``, which no instance has, it stopped with "0 instances named
+spare_c99_x, not one". Before the hold was corrected, the same job with renamed
 spares had ended undecided after 50 minutes.
 
 Each spare and its register (``build/hop/patch/patch.rpt``):
