@@ -412,8 +412,9 @@ asynchronous reset assertion that DR-7 first chose.
        1.0 GHz and 500 Mpps. The grade's clock and budgets stand only in the
        plan and the limits.
      - low
-     - Open. The specification is to gain a note on the grade.
-     - none (listed)
+     - The interface specification gains a section on the speed grades:
+       the grade's clock, its rate and latency, and where its budgets stand.
+     - sign-off ``design`` of both grades
 
 Each row names the bench run or flow report that covers it, whether or not
 that run exists yet. Bench runs carry the names used by the testbench, and

@@ -30,7 +30,7 @@ All ports are synchronous to the rising edge of ``clk`` except ``rst_n``.
    * - ``clk``
      - 1
      - in
-     - core clock, 1.0 GHz in functional mode, 100 MHz in scan shift
+     - core clock, 1.0 GHz in functional mode (1.2 GHz in ``ahlen_gw_1200``), 100 MHz in scan shift
    * - ``rst_n``
      - 1
      - in
@@ -494,6 +494,17 @@ Latency
 With no packet ahead and ``m_axis_tready`` high, the first output beat of a
 packet transfers on the 14th rising edge after the edge that accepted its
 first input beat. The limit is 15.
+
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL. ``ahlen_gw`` runs
+``clk`` at 1.0 GHz and ``ahlen_gw_1200`` at 1.2 GHz (833 ps). Ports, packet
+handling, configuration and every count of cycles in this document are the
+same in both, and scan shift runs at 100 MHz in both. At 1.2 GHz the stream of
+128-byte packets above runs at 600 million packets per second, and the
+latency stays 14 cycles (11.7 ns). The port timing budgets of each grade are
+given in the integration notes (doc/integration.rst).
 
 Configuration
 -------------
