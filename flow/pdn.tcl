@@ -44,8 +44,12 @@ define_pdn_grid -name tables -voltage_domains CORE -macro -cells [list $table_ma
   -orient {R0 R180 MX MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_stripe -grid tables -layer $strap_layer_hor -width $table_strap_width -pitch $table_strap_pitch \
   -spacing [expr {$table_strap_pitch / 2 - $table_strap_width}] -offset $table_strap_offset -extend_to_boundary
+set macro_stack_options {}
+if {[llength $macro_stack_vias] > 0} {
+  lappend macro_stack_options -fixed_vias $macro_stack_vias
+}
 add_pdn_connect -grid tables -layers [list M4 $strap_layer_ver] -cut_pitch $strap_cut_pitch \
-  -max_columns $table_stack_columns
+  -max_columns $table_stack_columns {*}$macro_stack_options
 add_pdn_connect -grid tables -layers [list $strap_layer_hor $strap_layer_ver] -cut_pitch $strap_cut_pitch
 # The FIFO macros get the same M8 straps at their own stripe pitch.
 define_pdn_grid -name fifos -voltage_domains CORE -macro -cells [list $fifo_macro] \
@@ -53,7 +57,7 @@ define_pdn_grid -name fifos -voltage_domains CORE -macro -cells [list $fifo_macr
 add_pdn_stripe -grid fifos -layer $strap_layer_hor -width $fifo_strap_width -pitch $fifo_strap_pitch \
   -spacing [expr {$fifo_strap_pitch / 2 - $fifo_strap_width}] -offset $fifo_strap_offset -extend_to_boundary
 add_pdn_connect -grid fifos -layers [list M4 $strap_layer_ver] -cut_pitch $strap_cut_pitch \
-  -max_columns $fifo_stack_columns
+  -max_columns $fifo_stack_columns {*}$macro_stack_options
 add_pdn_connect -grid fifos -layers [list $strap_layer_hor $strap_layer_ver] -cut_pitch $strap_cut_pitch
 
 pdngen

@@ -72,6 +72,7 @@ set strap_offset_ver 0.54          ;# 21 straps of each net reach the eight 64x6
 set strap_cut_pitch 0.114          ;# keeps V6 and V8 cuts apart in the stacks
 set stack_columns 1                ;# one column from each rail, since a strap stands every 1.62 um
 set stack_ongrid_layers {}         ;# layers on which the rail stacks sit on the routing tracks
+set macro_stack_vias {}            ;# fixed vias in the macros' stacks, in place of the generated ones
 # M8 over the 256x128 banks, at the pitch of their M4 stripes (0.768 um per
 # net). The offset puts the ground strap at 0.616 um above the bank's origin,
 # midway between its supply stripe at 0.432 and ground stripe at 0.816; the
