@@ -147,10 +147,10 @@ SIGNOFF_LOG_DIR ?= build
 SIGNOFF_WAVES := signoff/ahlen_gw.toml,signoff/ahlen_gw_eco.toml signoff/ahlen_gw_hop.toml,signoff/ahlen_gw_1200.toml
 comma := ,
 SIGNOFF_CONFIGS := $(subst $(comma), ,$(SIGNOFF_WAVES))
-SIGNOFF_STEPS := route gds pictures check-floorplan check-cells scan-shift xcheck eco-ports-routed handoff \
+SIGNOFF_STEPS := route gds pictures check-floorplan check-cells scan-shift xcheck eco-ports-routed check-clock-tree handoff \
   eco eco-check eco-equiv handoff-eco hop-src hop hop-equiv handoff-hop \
   grade-synth grade-route grade-gds grade-pictures grade-check-floorplan grade-check-cells grade-scan-shift \
-  grade-xcheck grade-eco-ports-routed grade-equiv grade-handoff
+  grade-xcheck grade-eco-ports-routed grade-check-clock-tree grade-equiv grade-handoff
 
 # Beyond the installed tools, make signoff needs two Python packages: pytest
 # for the model's planted fault, and python-sat for the patch proofs of the

@@ -11,7 +11,7 @@ CHECK_DEF := $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/7_rep
 CHECK_CHAINS := $(if $(wildcard $(LAYOUT_DIR)/final.def),$(LAYOUT_DIR)/scan_chains_tree.txt,$(LAYOUT_DIR)/scan_chains.txt)
 PLANNED_CELLS := 48000
 
-.PHONY: scan-shift xcheck check-cells
+.PHONY: scan-shift xcheck check-cells check-clock-tree
 
 # CELL MODELS
 $(CELL_MODELS): scripts/cell_models.py
@@ -44,3 +44,22 @@ check-cells: $(NETLIST) $(LAYOUT_NETLIST)
 	$(PYTHON) scripts/check_cells.py $(NETLIST) --planned-cells $(PLANNED_CELLS) --out $(CHECKS_DIR)/cells_synth.rpt
 	$(PYTHON) scripts/check_cells.py $(LAYOUT_NETLIST) --out $(CHECKS_DIR)/cells_layout.rpt
 	$(PYTHON) scripts/count_buffers.py $(CHECK_DEF) --out $(CHECKS_DIR)/cells_by_step.rpt
+
+# CLOCK TREE
+# The routed tree at SS against the tree targets of doc/plan.rst: the
+# registers' mean arrival and spread, and how far each clock gate's clock pin
+# runs ahead of that mean, which its enable loses from the cycle.
+TREE_MEAN_MAX ?= 420
+TREE_SPREAD_MAX ?= 30
+TREE_GATE_LEAD_MAX ?= 200
+$(CHECKS_DIR)/clock_tree.sha256: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef FORCE
+	$(call input_stamp,$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef $(FUNC_SDC) scripts/report_clock_tree.tcl,$(PNR_RUN))
+
+$(CHECKS_DIR)/clock_tree.rpt: $(CHECKS_DIR)/clock_tree.sha256
+	TREE_DEF=$(LAYOUT_DIR)/final.def TREE_SPEF=$(LAYOUT_DIR)/final.spef TREE_SDC=$(FUNC_SDC) TREE_REPORT=$@ \
+	  $(PNR_RUN) scripts/report_clock_tree.tcl > $(CHECKS_DIR)/clock_tree.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/clock_tree.log; exit 1; }
+
+check-clock-tree: $(CHECKS_DIR)/clock_tree.rpt
+	$(PYTHON) scripts/check_clock_tree.py $< --mean-max $(TREE_MEAN_MAX) --spread-max $(TREE_SPREAD_MAX) \
+	  --gate-lead-max $(TREE_GATE_LEAD_MAX)

@@ -95,6 +95,13 @@ command = "make grade GRADE_TARGET=build/handoff-1200/sdc_func_ss.rpt GRADE_OLD=
 says = "FAIL: no set_units"
 needs = ["build/layout-1200/final.odb", "build/handoff-1200/ahlen_gw_func_ss.sdc", "build/handoff-1200/sdc_func_ss.slack", "build/handoff-1200/ahlen_gw.v", "build/handoff-1200/ahlen_gw_ss.spef"]
 
+[[fault]]
+name = "clock_gate_lead"
+build = "python3 tests/faults/damage.py gate-lead build/checks-1200/clock_tree.rpt --lead 250"
+command = "make grade-check-clock-tree GRADE_OLD='build/checks-1200/clock_tree.rpt'"
+says = "ahead of the mean, at most 200"
+needs = ["build/checks-1200/clock_tree.rpt"]
+
 [[allow]]
 what = "unread_input"
 names = ["s_axis_tuser[2]", "s_axis_tuser[3]", "s_axis_tuser[4]", "s_axis_tuser[5]", "s_axis_tuser[6]", "s_axis_tuser[7]"]

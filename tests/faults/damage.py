@@ -61,6 +61,21 @@ def cut_slack(args):
     raise DamageError(f"{path}: no slack line for {args.port}")
 
 
+# CLOCK TREE REPORT
+def gate_lead(args):
+    path = Path(args.file)
+    lines = path.read_text().splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        found = re.fullmatch(r"gate (\S+) arrival (-?[\d.]+) lead (-?[\d.]+)\n?", line)
+        if found:
+            name, arrival, lead = found.group(1), float(found.group(2)), float(found.group(3))
+            lines[index] = f"gate {name} arrival {arrival + lead - args.lead:.1f} lead {args.lead:.1f}\n"
+            path.write_text("".join(lines))
+            print(f"{name} set {args.lead:.1f} ps ahead of the mean in {path}")
+            return
+    raise DamageError(f"{path}: no clock gate line")
+
+
 # SCAN CHAIN LIST
 def swap_flops(args):
     path = Path(args.file)
@@ -131,6 +146,11 @@ def main():
     command.add_argument("port")
     command.add_argument("--slack", type=float, default=60.0)
     command.set_defaults(run=cut_slack)
+
+    command = commands.add_parser("gate-lead", help="moves the first clock gate of a clock tree report ahead of the mean")
+    command.add_argument("file")
+    command.add_argument("--lead", type=float, default=250.0)
+    command.set_defaults(run=gate_lead)
 
     command = commands.add_parser("swap-flops", help="swaps two neighbouring flops of a chain list")
     command.add_argument("file")
