@@ -361,9 +361,13 @@ asynchronous reset assertion that DR-7 first chose.
        keeps 2.4 ps on ``s_axis_tvalid``, where the base keeps 100 ps.
      - high
      - The integration notes state that the ECO cannot be made on the grade
-       as laid out. Laying the grade out to the scaled ECO budgets with a
-       margin is open.
-     - ``make grade-eco-ports-routed GRADE_PORT_BUDGETS=eco`` (2.4 ps)
+       as laid out. One attempt synthesized and placed the grade to the
+       scaled ECO budgets with 83 ps more on the handshake inputs (the base's
+       100 ps scaled): after repair the handshake ports kept 154.7 ps at the
+       ECO budgets, but the tree stage left ``u_sid_bank2`` 29.3 ps ahead at
+       FF (window 30 to 40 ps) and stopped, so it was not routed. Open.
+     - ``make grade-eco-ports-routed GRADE_PORT_BUDGETS=eco``; ``make
+       eco-ports`` on the attempt's placement (154.7 ps)
    * - R6-2
      - Grid trials 1 and 3 meet 3% on VDD (2.73% and 2.74%), yet the grade
        keeps the base's grid and leaves VDD open at 3.18%. The VSS reason
@@ -378,9 +382,13 @@ asynchronous reset assertion that DR-7 first chose.
        than the base's 130 to 180 ps, no enable budget is derived for 833
        ps, and no flow check holds the gates to it.
      - medium
-     - Open. The grade's routed layout meets setup at the enables (the
-       class has +45.9 ps of worst slack), but the target is not checked.
-     - sign-off ``slack`` of the grade; path profile of the grade
+     - An own check times the routed tree at SS and fails when the
+       registers' mean arrival exceeds 420 ps, their spread 30 ps, or any
+       clock gate's clock pin runs more than 200 ps ahead of the mean. The
+       grade's planted fault ``clock_gate_lead`` moves one gate 250 ps ahead
+       and is caught. No enable budget beyond the setup check is derived.
+     - ``make check-clock-tree``, ``make grade-check-clock-tree``; sign-off
+       ``faults`` of the grade
    * - R6-4
      - Hold and the own checks were argued from the base's layout, and the
        grade's run record was cited before it existed.
