@@ -764,8 +764,8 @@ first routed layout, on the base's grid with the stack change below, drops
 - The M9 straps are at 0.99 um, the widest that keeps 0.5 um of space at
   this pitch, so M9 can gain metal only from a closer pitch.
 
-We tried three grids within M8, M9 and the macros' stacks, each rebuilt at
-fixed placement with feed points generated from its own straps, and judged by
+We tried grids within M8, M9 and the macros' stacks, each rebuilt at fixed
+placement with feed points generated from its own straps, and judged by
 sign-off's ``ir`` check:
 
 =====  ==========================================================  ======  ======
@@ -776,17 +776,33 @@ trial  change against the base's grid                               VDD     VSS
        banks, M9 pitch 2.98 um (5 or 6 straps under a pad)
 2      as 1 with the M9 pitch of the base                           2.78%   3.09%
 3      as 1 with six stack columns over the banks                   2.74%   3.04%
+4      as 3 with the core's M8 straps at 0.15 um                    2.67%   2.95%
+5      as 4 with eight stack columns over the banks                 2.67%   2.90%
+6      as 5 with the M9 offset at 1.83 um                           2.63%   2.98%
 =====  ==========================================================  ======  ======
 
-None meets 3% on VSS. The third grid was also laid out and routed in full in a
-scratch folder, with its stacks built from the kit's VIA56 (a flow change
-that is not landed): 2.74% on VDD and 3.035% on VSS, 0 overflow and +40.4 ps
-of setup at the router, with the bank stacks taking about a fifth more of
-the M5 and M7 tracks across the table row. The miss is set by the bump array, which the grade keeps: the west end of
-the table row has no VSS bump within 30 um. The grade therefore keeps the
-base's grid, and its drop stands open in signoff/pending with these figures.
-A VSS feed nearer the west end of the row is the change that the drop maps
-point to, which lies outside the block. It was not tried.
+The bank stacks are built from the kit's VIA56 for the V5 cut
+(``macro_stack_vias``), which leaves room for six columns under the 0.99 um
+M9 strap. The third grid, laid out and routed in full, dropped 2.74% on VDD
+and 3.04% on VSS (the grade's run record), so VDD closed and VSS did not.
+
+The drop maps of trial 3 show why. Every bank's M8 straps form an island
+joined to the rest only through M9, so the current of ``prefix_bank[0]``
+leaves through its six VSS straps into the core below the table row and then
+runs about 25 um east to the first VSS bump column (x 39 um) in the core's
+M8. Across x = 25 um, 10.8 of the bank's 11.8 mA flow in that M8. Trial 4
+widens the core's M8 straps from 0.136 to 0.15 um, the widest that keeps
+their spacing to the rail stacks' pads (0.16 um breaks it), and takes 0.6 mV
+off the bank. Eight stack columns take 0.4 mV more, but widen the stacks'
+M5 to M7 pads over the banks from 0.62 to 0.84 um, which the channel routes
+would miss. The M9 offset only chooses which bump column gets a sixth strap,
+and trial 6 moved the worst drop to the FIFO macros. Wider M8 over the banks
+(0.22 um and up) cut the banks off.
+
+The grade takes trial 4. At fixed placement it keeps 0.3 mV on VSS, so its
+routed layout is judged by sign-off's ``ir`` again. The bump array, which the
+grade keeps, has no VSS bump within 30 um of the west end of the table row,
+and a VSS feed there is the change that would give the grid real margin.
 
 Routing at the read-back
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -829,8 +845,12 @@ settings, and its layout is unchanged.
 The grade's routed layout of 1dcc26c then failed sign-off's deck on
 V7.M7.EN.1 at 7,717 stack positions: with its M6 pad on the track, the stack's
 V7 cut loses its M7 enclosure. The router and the grid check passed it. The
-M6 setting therefore stands open in signoff/pending, and the next layout must
-free the tracks another way, for example a lower M2 share in the band alone.
+grade has therefore dropped the M6 setting and keeps only the M4 share of 0.
+On the third grid of the power grid section (M9 at 2.98 um, which moves every
+stack column) the grade's global route has no overflow, so no lower M2 share
+was needed. The edge was not counted again on this grid, and the 12 trial
+routes were not repeated, so the margin at the read-back stays a listed
+weakness of the grade.
 
 Vt policy
 ---------

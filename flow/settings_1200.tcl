@@ -3,11 +3,12 @@
 # "1.2 GHz grade".
 
 # POWER GRID
-# Trial 3 of the plan's power grid section: wider M8 over the banks and the
-# FIFO macros, the macros' stacks built with the kit's V5 via, six stack
-# columns over the banks and M9 at 2.98 um, so that five or six straps stand
-# under a bump.
+# Trial 4 of the plan's power grid section: M9 at 2.98 um, so that five or
+# six straps stand under a bump, wider M8 in the core and over the banks and
+# FIFO macros, and the macros' stacks built with the kit's V5 via, six
+# columns over the banks.
 set strap_pitch_ver 2.98
+set strap_width_hor 0.15           ;# the widest that keeps M8 spacing to the rail stacks' pads
 set table_strap_width 0.2
 set table_strap_offset 0.624
 set table_stack_columns 6
