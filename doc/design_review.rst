@@ -321,10 +321,14 @@ asynchronous reset assertion that DR-7 first chose.
        overflows one edge near (119, 66) um, and the grade's first global
        route overflowed by one M2 track at (112.9, 66.7) um.
      - medium
-     - The grade puts the stacks' M6 pads on the M6 tracks and holds back no
-       M4 (doc/plan.rst, "Routing at the read-back"). The base keeps its
-       settings and its layout.
-     - ``make grade-global-route``, 0 overflow
+     - The grade first put the stacks' M6 pads on the M6 tracks, which broke
+       V7.M7.EN.1 at the stacks (R6-6). It now holds back no M4 and keeps
+       the grid with M9 at 2.98 um, which moves every stack column; its
+       global route has no overflow (doc/plan.rst, "Routing at the
+       read-back"). The margin at the edge was not counted again, and stays
+       a listed weakness. The base keeps its settings and its layout.
+     - ``make grade-global-route``, 0 overflow; sign-off ``drc`` of the
+       grade
    * - R5-3
      - The base's tree gives the registers 415 ps of insertion at SS and the
        clock gates about 150 ps less, so gate enables lose that much of the
@@ -374,9 +378,11 @@ asynchronous reset assertion that DR-7 first chose.
        (no VSS bump near the west end of the table row) does not explain the
        VDD miss at ``u_fifo_bank6``.
      - medium
-     - Open. The grid of trial 3 is to be laid out in full and judged by
-       sign-off's ``ir``; the pending rows give both figures.
-     - sign-off ``ir`` of the grade (not yet run on that grid)
+     - The grade took trial 3's grid, which met 3% on VDD (2.75%) and not
+       on VSS (3.0353%), and then trial 4's, which widens the core's M8
+       straps to take the west bank's current to the bumps (doc/plan.rst,
+       "Power grid").
+     - sign-off ``ir`` of the grade (runs/2026-12-24_grade_1200_closure.rst)
    * - R6-3
      - The clock gate target of at most 200 ps ahead of the mean is looser
        than the base's 130 to 180 ps, no enable budget is derived for 833
@@ -411,10 +417,10 @@ asynchronous reset assertion that DR-7 first chose.
        M2 edge, and the grade's settings still overflowed in 3 of 12 trial
        routes. The M6 pads on the tracks then broke V7.M7.EN.1 at the stacks.
      - high
-     - The plan names each edge. The M6 setting stands open in
-       signoff/pending with the DRC miss, and another way to free the tracks
-       is to be laid out.
-     - sign-off ``drc`` of the grade
+     - The plan names each edge. The M6 setting is gone; on the grid with
+       M9 at 2.98 um the grade routes with no overflow and the deck finds no
+       marker. The edge was not counted again on that grid.
+     - sign-off ``drc`` of the grade (runs/2026-12-24_grade_1200_closure.rst)
    * - R6-7
      - design_1200.json points to the interface specification, which states
        1.0 GHz and 500 Mpps. The grade's clock and budgets stand only in the

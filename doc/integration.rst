@@ -122,29 +122,32 @@ item                        base                                 1.2 GHz grade
 scan ports in ``func``      500 ps                               417 ps
 ``shift`` mode              10 ns                                10 ns, as the base
 macro power for IR          3.0 and 1.5 mW                       3.6 and 1.8 mW
-power at its clock          158.61 mW (std cells 20.41)          189.77 mW (std cells 24.59, leakage 2.89)
-standard cells              44,623, SLVT 0.8%                    44,704, SLVT 2.2%, LVT 34.3%, RVT 63.4%
-grid                        as in Supply                         as the base, with the rail stacks' M6 pads on the
-                                                                 M6 tracks
-static IR drop              2.65% VDD, 2.78% VSS                 3.18% VDD, 3.31% VSS, open (doc/plan.rst)
-clock-to-output, SS mean    557.3 ps                             498.1 ps
+power at its clock          158.61 mW (std cells 20.41)          189.66 mW
+standard cells              44,623, SLVT 0.8%                    44,607, SLVT 2.7%, LVT 34.7%, RVT 62.6%
+grid                        as in Supply                         M9 at 2.98 um, M8 0.15 um in the core, 0.2 um over
+                                                                 the banks and 0.48 um over the FIFO macros, V5
+                                                                 fixed vias and six columns in the bank stacks
+static IR drop              2.65% VDD, 2.78% VSS                 2.68% VDD, 2.95% VSS
+clock-to-output, SS mean    557.3 ps                             488.2 ps
 ==========================  ===================================  ==================================================
 
-Power is sign-off's figure on the workload at 1.2 GHz (layout of 1dcc26c),
-the base's that of release 1.3. The grade's static drop is above the
-specification's 3% on both rails, and stands open in signoff/pending. A chip
-that uses the grade must feed it from the same bump array, and its own grid
-adds to this drop.
+Power is sign-off's figure on the workload at 1.2 GHz (layout of 0ae9d0b),
+the base's that of release 1.3. The grade's grid differs from the base's
+(doc/plan.rst, "Power grid"), but its M9 straps and feed points follow the
+same bump array. The grade keeps little margin on VSS at the west end of the
+table row, and a chip that uses the grade must feed it from the same bump
+array. Its own grid adds to this drop.
 
 The I/O ECO could not be made on the grade as it stands. At the ECO's
 budgets scaled to the cycle (417 ps in, 458 ps out, 333 ps on
-``s_axis_tready``, 375 ps on ``m_axis_tready``) the routed grade keeps 2.4
-ps on ``s_axis_tvalid``, 31.5 ps on ``s_axis_tlast``, 62.8 ps on
-``pt_in_valid`` and 66.0 ps on ``m_axis_tready`` (``make
-grade-eco-ports-routed GRADE_PORT_BUDGETS=eco``), where the base keeps 100
-ps for an ECO that may not touch flops or clock gates. A grade meant to take
-the ECO would be laid out to the ECO's budgets with that margin, as the base
-is.
+``s_axis_tready``, 375 ps on ``m_axis_tready``) the routed grade keeps 27.6
+ps on ``s_axis_tvalid``, 35.0 ps on ``s_axis_tlast``, 92.8 ps on
+``pt_in_valid`` and 101.4 ps on ``m_axis_tready`` (``make
+grade-eco-ports-routed GRADE_PORT_BUDGETS=eco`` on 0ae9d0b), where the base
+keeps 100 ps for an ECO that may not touch flops or clock gates. A grade
+meant to take the ECO would be laid out to the ECO's budgets with that
+margin, as the base is. A trial placement at those budgets kept 154.7 ps on
+``s_axis_tvalid`` but was not routed (runs/2026-12-24_grade_1200_closure.rst).
 
 Ports and pins
 --------------

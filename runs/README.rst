@@ -278,3 +278,13 @@ the cause and what followed.
      - 7,717 (V7.M7.EN.1)
      - 53,782
      - 2026-12-24_grade_1200.rst
+   * - 1.2 GHz grade, layouts 5 and 6, grid trials 3 and 4
+     - c57f288 to 0ae9d0b
+     - routed; layout 5 SIGNOFF OPEN (VSS drop 3.0353%), layout 6 SIGNOFF PASS
+     - +41.4 layout 5, +41.8 layout 6 (sign-off)
+     - 0
+     - +10.9
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-24_grade_1200_closure.rst

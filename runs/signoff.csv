@@ -18,7 +18,7 @@ ahlen_gw,wire_length_um,763466
 ahlen_gw_1200,bench_egress_beats_per_cycle,1
 ahlen_gw_1200,bench_latency_cycles,14
 ahlen_gw_1200,bench_mpps,600.24
-ahlen_gw_1200,cell_area_um2,7464.23
+ahlen_gw_1200,cell_area_um2,7464.36
 ahlen_gw_1200,core_area_um2,53781.8
 ahlen_gw_1200,die_area_um2,54924.8
 ahlen_gw_1200,excepted_endpoints,648
@@ -26,11 +26,11 @@ ahlen_gw_1200,exceptions,8
 ahlen_gw_1200,hold_slack_ns,0.010906
 ahlen_gw_1200,max_delays_ns,10.833
 ahlen_gw_1200,period_ns,0.833
-ahlen_gw_1200,power_mw,189.66
-ahlen_gw_1200,setup_slack_ns,0.04144
+ahlen_gw_1200,power_mw,189.664
+ahlen_gw_1200,setup_slack_ns,0.041824
 ahlen_gw_1200,synth_cells,33741
 ahlen_gw_1200,timed_endpoints,56131
-ahlen_gw_1200,wire_length_um,759795
+ahlen_gw_1200,wire_length_um,759784
 ahlen_gw_eco,bench_egress_beats_per_cycle,1
 ahlen_gw_eco,bench_latency_cycles,14
 ahlen_gw_eco,bench_mpps,500
