@@ -19,12 +19,12 @@ the east edge and the pass-through bus from north to south.
 
 ## Status
 
-Three revisions are delivered: the base, the I/O ECO (moved `pt_out` pins,
-500 ps ingress and 550 ps egress budgets, `make eco`) and the hop limit
+Four revisions are delivered: the base, the I/O ECO (moved `pt_out` pins,
+500 ps ingress and 550 ps egress budgets, `make eco`), the hop limit
 revision (target 0x31 index 1, `make hop`), both ECOs scripts on the routed
-base (doc/integration.rst). A fourth, the 1.2 GHz speed grade
-`ahlen_gw_1200` (`make grade-route`, doc/plan.rst "1.2 GHz grade"), is laid
-out and routed but not signed off.
+base (doc/integration.rst), and the 1.2 GHz speed grade `ahlen_gw_1200`, the
+same RTL laid out anew at 833 ps (`make grade-route`, doc/plan.rst "1.2 GHz
+grade").
 
 - **Base: signed off** on the layout of 4ed9343, with spare cells: the whole
   run `signoff run signoff/ahlen_gw.toml --record` ended SIGNOFF PASS with 29
@@ -48,23 +48,21 @@ out and routed but not signed off.
   metal-only target alone. Commits after 2a3ed07 change only the README and
   the run records.
 
-- **1.2 GHz grade: not signed off.** Its whole run `signoff run
-  signoff/ahlen_gw_1200.toml -j 8 --record` on the layout of 1dcc26c ended
-  SIGNOFF FAIL with 26 checks passed (runs/2026-12-24_grade_1200.rst):
-  setup +43.3 ps and hold +10.3 ps at 833 ps, 600.24 Mpps, 189.77 mW at 1.2
-  GHz. `drc` failed with 7,717 markers of V7.M7.EN.1 at the rail stacks,
-  caused by the grade's M6 stack setting; static IR drop is 3.18% (VDD) and
-  3.31% (VSS), above 3%; both are open in `signoff/pending`. The run's
-  `faults` failure was a make rule, fixed in 8459da7 (`--only faults` 4 of
-  4). Release 1.4 has not been made.
+- **1.2 GHz grade: signed off** on the layout of 0ae9d0b: the whole run
+  `signoff run signoff/ahlen_gw_1200.toml -j 8 --record` ended SIGNOFF PASS
+  with 29 checks passed and wrote the grade's rows of `runs/signoff.csv`
+  (runs/2026-12-24_grade_1200_closure.rst). Its first layouts failed the
+  deck at the rail stacks and missed 3% of static drop
+  (runs/2026-12-24_grade_1200.rst); the grid of trial 4 in the plan closes
+  both, with 0.3 mV left on VSS.
 
 Open items stand in `signoff/pending`: the hop limit revision's metal-only
-target (`ahlen_gw_hop:frozen`, `ahlen_gw_hop:goals:cells_added`) and the
-grade's `drc` and `ir` rows. The review findings R5-1 to R5-5 and R6-1 to
-R6-7 stand in doc/design_review.rst with what was fixed and what is open.
-The hand-off SDCs of every revision now state their units (R5-4), and `make
-signoff` judges the base's verdict (R5-5); neither has been through a whole
-`make signoff` yet.
+target (`ahlen_gw_hop:frozen`, `ahlen_gw_hop:goals:cells_added`). The review
+findings R5-1 to R5-5 and R6-1 to R6-7 stand in doc/design_review.rst with
+what was fixed and what is open. Open among them: the grade is not laid out
+for the I/O ECO (R6-1: at the ECO's budgets scaled to 833 ps it keeps 27.6 ps
+on `s_axis_tvalid`, against the 100 ps the base keeps), and the read-back
+edge of R5-2 was not counted again on the grade's final grid.
 The `lock_macro_power` row is gone: the locked macro power is larger than the
 specification's, and a pass at it covers the specification's load
 (doc/plan.rst, "Power grid and IR drop"). Two mutant survivors of the bench,
@@ -98,6 +96,7 @@ round did not measure again.
 | SLVT at most 25% of cells | 0.8% (routed netlist) | 4ed9343, `make check-cells` |
 | scan: 16 chains balanced within one flop, shift | 16 chains of 757 and 758 flops, 12,113 flops, spares left out; shift passes on the routed netlist | 4ed9343, `make check-floorplan`, `make scan-shift` |
 | hand-off views, plain SDC per mode and corner | built and checked; clock to output 557.3 ps at SS | 4ed9343, `make handoff` |
+| clock tree: mean at most 420 ps, spread 30 ps, gates at most 200 ps ahead (SS) | 394.9 ps, 27.3 ps, 133.2 ps | layout of 4ed9343, `make check-clock-tree` on 2200096 |
 | planted faults of the own checks | 7 of 7 caught | 4ed9343, sign-off run |
 
 ECO revision (targets of its own: 500 ps in on `s_axis_*`, 550 ps out on
@@ -137,6 +136,27 @@ base of 4ed9343 (runs/2026-12-24_hop_limit_signoff.rst).
 | hand-off views, plain SDC per mode and corner | built and checked; clock to output 557.4 ps at SS | 6532f05, `make handoff-hop` |
 | sign-off verdict | SIGNOFF OPEN: 27 passed; open frozen and goals (cells_added), both in `signoff/pending`; 28 passed in the release run, whose record check compared 18 of 18 figures | 6532f05, hop run; 2a3ed07, release run |
 
+1.2 GHz grade (the specification's grade limits: 833 ps, budgets 333, 375
+and 417 ps, macro power 3.6 and 1.8 mW, at least 600 Mpps). "Grade run" is
+the whole run `signoff run signoff/ahlen_gw_1200.toml -j 8 --record` on the
+layout of 0ae9d0b (runs/2026-12-24_grade_1200_closure.rst).
+
+| target | 1.2 GHz grade | commit, run |
+| --- | --- | --- |
+| throughput at least 600 Mpps, latency at most 15 cycles | 600.24 Mpps, 14 cycles | 0ae9d0b, grade run |
+| bench, coverage, mutants, gate-level bench | pass (mutants 28 of 30, control 20 of 20) | 0ae9d0b, grade run |
+| netlist synthesized at 833 ps equal to the frozen RTL | proved (equiv, rtl); `make grade-equiv` equivalent | 0ae9d0b, grade run |
+| setup and hold, both modes, SS/TT/FF, extracted | setup +41.8 ps, hold +10.9 ps | 0ae9d0b, grade run |
+| routing, DRC, LVS by tracing | pass; global route 0 overflow, router 0 violations, deck 0 markers | 0ae9d0b, grade run |
+| static IR drop at most 3% | VDD 2.68%, VSS 2.95% (at `prefix_bank[0]`) | 0ae9d0b, grade run |
+| power on the workload at 1.2 GHz | 189.66 mW | 0ae9d0b, grade run |
+| SLVT at most 25% of cells | 2.7% of 44,607 routed standard cells | 0ae9d0b, `make grade-check-cells` |
+| scan shift, floorplan and pin sides, four-state run | pass: 16 chains, 12,113 flops; 9,449 floorplan checks | 0ae9d0b, `make grade-scan-shift`, `grade-check-floorplan`, `grade-xcheck` |
+| handshake margin at the grade's budgets | pass (92.8 ps worst, `pt_in_valid`) | 0ae9d0b, `make grade-eco-ports-routed` |
+| clock tree: mean at most 420 ps, spread 30 ps, gates at most 200 ps ahead (SS) | 339.4 ps, 21.3 ps, 121.7 ps | 0ae9d0b, `make grade-check-clock-tree` |
+| hand-off views, plain SDC per mode and corner | built and checked; clock to output 488.2 ps at SS | 0ae9d0b, `make grade-handoff` |
+| planted faults of the own checks | 5 of 5 caught | 0ae9d0b, grade run |
+
 The locked limits give the planned size of 48,000 cells, and both sign-off's
 size check and the own cell check hold the synthesized netlist to 1.5 times
 that (72,000).
@@ -175,7 +195,7 @@ fault) and python-sat (the hop limit patch's proofs), for example
 `python3 -m pip install pytest python-sat`. From the netlist it lays out the
 base to GDS, runs every own check (floorplan and pin sides, cells and Vt mix,
 scan shift through every chain, the four-state run, the handshake margin at
-the ECO's budgets), builds the base's hand-off views, runs the I/O ECO
+the ECO's budgets, the routed clock tree), builds the base's hand-off views, runs the I/O ECO
 (`make eco`, `make eco-check`, `make eco-equiv`, `make handoff-eco`) and the
 hop limit revision (`make hop-src`, `make hop`, `make hop-equiv`,
 `make handoff-hop`) and the 1.2 GHz grade (`make grade-synth` to
@@ -195,7 +215,7 @@ Other targets: `make place` (through placement repair), `make cts`, `make route`
 `make eco`, `make eco-check`, `make eco-equiv`, `make handoff-eco`,
 `make spares`, `make hop-src`, `make hop-synth`, `make hop-patch`, `make hop`,
 `make hop-equiv`, `make handoff-hop`, `make signoff-prerequisites`,
-`make supply-sources`, `make plan-profile`. `make grade-TARGET` makes TARGET
+`make supply-sources`, `make plan-profile`, `make check-clock-tree`. `make grade-TARGET` makes TARGET
 for the 1.2 GHz grade in its own folders (for example `make grade-route`,
 `make grade-check-floorplan`, `make grade-supply-sources`).
 Stages rerun when the content of their inputs changes. Build results go to
@@ -215,10 +235,10 @@ and equivalence tools. Those four are named only in `tools/`, whose
 | `rtl/` | one module per file |
 | `model/`, `tests/` | the Python reference model, the case generator and the generated cases |
 | `tb/` | the top-level testbench, the four-state and scan-shift benches, the SRAM models |
-| `constraints/` | SDC by mode for the base and for the ECO; the base's functional one also holds the flow's budget set |
+| `constraints/` | SDC by mode for the base, the ECO and the 1.2 GHz grade; the functional ones also hold the flow's budget set |
 | `eco/` | the I/O ECO's make include, pin-move stage and pin check; the hop limit revision's patches (`eco/hop/`), patch finder, routing stage and make include |
 | `flow/` | one Tcl script per layout stage and `stages.mk` |
-| `scripts/` | own checks (floorplan, cells, scan shift, four-state run, port slack), the cell count by step and the drop map |
-| `signoff/` | the sign-off configurations of the three revisions, the locked limits, the feed points and the pending list |
+| `scripts/` | own checks (floorplan, cells, scan shift, four-state run, port slack, clock tree), the cell count by step, the path profile and the drop map |
+| `signoff/` | the sign-off configurations of the four revisions, the locked limits, the feed points and the pending list |
 | `runs/` | run records with their pictures |
 | `tools/` | everything that names the team's four tools |
