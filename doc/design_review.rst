@@ -324,9 +324,11 @@ asynchronous reset assertion that DR-7 first chose.
      - The grade first put the stacks' M6 pads on the M6 tracks, which broke
        V7.M7.EN.1 at the stacks (R6-6). It now holds back no M4 and keeps
        the grid with M9 at 2.98 um, which moves every stack column; its
-       global route has no overflow (doc/plan.rst, "Routing at the
-       read-back"). The margin at the edge was not counted again, and stays
-       a listed weakness. The base keeps its settings and its layout.
+       global route has no overflow, and the band's fullest column uses 95%
+       of its horizontal tracks against the base's 97% (doc/plan.rst,
+       "Routing at the read-back"). The trial routes were not repeated, and
+       the margin stays a listed weakness. The base keeps its settings and
+       its layout.
      - ``make grade-global-route``, 0 overflow; sign-off ``drc`` of the
        grade
    * - R5-3
@@ -419,7 +421,7 @@ asynchronous reset assertion that DR-7 first chose.
      - high
      - The plan names each edge. The M6 setting is gone; on the grid with
        M9 at 2.98 um the grade routes with no overflow and the deck finds no
-       marker. The edge was not counted again on that grid.
+       marker.
      - sign-off ``drc`` of the grade (runs/2026-12-24_grade_1200_closure.rst)
    * - R6-7
      - design_1200.json points to the interface specification, which states

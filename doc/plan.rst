@@ -848,9 +848,13 @@ V7 cut loses its M7 enclosure. The router and the grid check passed it. The
 grade has therefore dropped the M6 setting and keeps only the M4 share of 0.
 On the third grid of the power grid section (M9 at 2.98 um, which moves every
 stack column) the grade's global route has no overflow, so no lower M2 share
-was needed. The edge was not counted again on this grid, and the 12 trial
-routes were not repeated, so the margin at the read-back stays a listed
-weakness of the grade.
+was needed. Summed over the band's gcell rows (y 55 to 74 um) and its
+horizontal layers M2, M4 and M6, the fullest gcell column of the grade's
+final global route (x 112.86 um) uses 1,113 of 1,174 tracks (95%), against
+1,140 of 1,174 (97%) at x 119.13 um in the base, which also routes clean
+(``scripts/band_usage.py`` on each 9_global_route.gcells). The 12 trial
+routes were not repeated on this grid, so the margin at the read-back stays
+a listed weakness of the grade.
 
 Vt policy
 ---------

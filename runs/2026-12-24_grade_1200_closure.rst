@@ -133,7 +133,8 @@ budgets.
 Not run or open
 ---------------
 
-- The read-back edge of R5-2 was not counted again on the new grids, and the
-  12 trial global routes were not repeated.
+- The 12 trial global routes of R5-2 were not repeated on the new grids. The
+  band's fullest column uses 1,113 of 1,174 horizontal tracks (95%) on
+  layout 6, against 97% in the base (``scripts/band_usage.py``).
 - R6-1: the grade is not laid out for the I/O ECO.
 - Two mutant survivors stay listed (R5-1).

@@ -61,8 +61,9 @@ target (`ahlen_gw_hop:frozen`, `ahlen_gw_hop:goals:cells_added`). The review
 findings R5-1 to R5-5 and R6-1 to R6-7 stand in doc/design_review.rst with
 what was fixed and what is open. Open among them: the grade is not laid out
 for the I/O ECO (R6-1: at the ECO's budgets scaled to 833 ps it keeps 27.6 ps
-on `s_axis_tvalid`, against the 100 ps the base keeps), and the read-back
-edge of R5-2 was not counted again on the grade's final grid.
+on `s_axis_tvalid`, against the 100 ps the base keeps), and the 12 trial
+global routes of R5-2 were not repeated on the grade's final grid, whose
+read-back band is 95% full at its fullest column against the base's 97%.
 The `lock_macro_power` row is gone: the locked macro power is larger than the
 specification's, and a pass at it covers the specification's load
 (doc/plan.rst, "Power grid and IR drop"). Two mutant survivors of the bench,
