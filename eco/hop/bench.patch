@@ -1,18 +1,18 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-23 17:54:17.294186967 +0000
-+++ b/design.json	2026-12-23 17:54:17.354364450 +0000
+--- a/design.json	2026-12-24 05:10:15.000000000 +0000
++++ b/design.json	2026-12-24 14:40:01.531206852 +0000
 @@ -29,7 +29,7 @@
      "inc": [],
      "data": ["tests/cases"],
      "seconds": 40,
--    "plusargs": ["+test=workload", "+test=random1 +seed=1", "+test=random2 +seed=2", "+test=long", "+test=onebeat", "+test=config", "+test=classes", "+test=tenants", "+test=reset", "+test=malformed", "+test=growth"]
+-    "plusargs": ["+test=workload", "+test=random1 +seed=1", "+test=random2 +seed=2", "+test=long", "+test=onebeat", "+test=config", "+test=classes", "+test=tenants", "+test=reset", "+test=malformed", "+test=growth", "+test=adjacent"]
 +    "plusargs": ["+test=workload", "+test=random1 +seed=1", "+test=random2 +seed=2", "+test=long", "+test=onebeat", "+test=config", "+test=classes", "+test=tenants", "+test=reset", "+test=malformed", "+test=growth", "+test=hop"]
    },
    "spec": "doc/interface.rst",
    "model": "model/ahlen_model.py",
 diff -ruN a/model/ahlen_model.py b/model/ahlen_model.py
---- a/model/ahlen_model.py	2026-12-23 17:54:17.304921128 +0000
-+++ b/model/ahlen_model.py	2026-12-23 17:54:17.367905988 +0000
+--- a/model/ahlen_model.py	2026-12-24 04:50:26.000000000 +0000
++++ b/model/ahlen_model.py	2026-12-24 14:38:58.331504885 +0000
 @@ -226,6 +226,7 @@
              for c in range(self.num_classes)
          ]
@@ -71,8 +71,8 @@ diff -ruN a/model/ahlen_model.py b/model/ahlen_model.py
  
          egress_user = RESULT_FLAGS[result.kind] | EGRESS_FIRST | (user & 0xFF00)
 diff -ruN a/tb/ahlen_gw_tb.sv b/tb/ahlen_gw_tb.sv
---- a/tb/ahlen_gw_tb.sv	2026-12-23 17:54:17.339099736 +0000
-+++ b/tb/ahlen_gw_tb.sv	2026-12-23 17:54:17.403467044 +0000
+--- a/tb/ahlen_gw_tb.sv	2026-12-24 04:50:55.000000000 +0000
++++ b/tb/ahlen_gw_tb.sv	2026-12-24 14:38:58.332256966 +0000
 @@ -16,6 +16,7 @@
    localparam int  DRAIN_CYCLES   = 400;
    localparam int  HOLD_LOW_START = 300;
@@ -165,8 +165,8 @@ diff -ruN a/tb/ahlen_gw_tb.sv b/tb/ahlen_gw_tb.sv
      reset_fall_cycle     = 0;
      reset_rise_cycle     = 0;
 diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
---- a/tests/gen_cases.py	2026-12-23 17:54:17.315915843 +0000
-+++ b/tests/gen_cases.py	2026-12-23 17:54:17.380939926 +0000
+--- a/tests/gen_cases.py	2026-12-24 05:10:00.000000000 +0000
++++ b/tests/gen_cases.py	2026-12-24 14:40:01.534376427 +0000
 @@ -1,7 +1,7 @@
  import argparse
  import random
@@ -460,15 +460,15 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
  def case_growth():
      stream = Stream(909)
      driver = Driver(stream)
-@@ -1355,6 +1518,7 @@
-     "reset": case_reset,
+@@ -1440,6 +1603,7 @@
      "malformed": case_malformed,
      "growth": case_growth,
+     "adjacent": case_adjacent,
 +    "hop": case_hop,
  }
  
  
-@@ -1374,6 +1538,8 @@
+@@ -1459,6 +1623,8 @@
              problems.append(f"beat {start}: SID list {result.sid_index}, intended {intent.sid}")
          elif intent.word is not None and result.word != intent.word:
              problems.append(f"beat {start}: read {result.word:#x}, intended {intent.word:#x}")
@@ -478,8 +478,8 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
          problems.append(f"{len(found)} results for {len(stream.intents)} packets")
      if problems:
 diff -ruN a/tests/test_model.py b/tests/test_model.py
---- a/tests/test_model.py	2026-12-23 17:54:17.328081141 +0000
-+++ b/tests/test_model.py	2026-12-23 17:54:17.391946188 +0000
+--- a/tests/test_model.py	2026-12-24 04:50:26.000000000 +0000
++++ b/tests/test_model.py	2026-12-24 14:38:58.334171026 +0000
 @@ -170,7 +170,7 @@
      stream = config(0x02, 0x30, 2, 0) + config(0x01, 0x30, 1, 0xFFFF << 112 | 0xC4A8)
      stream += config(0x02, 0x30, 1, 0)
