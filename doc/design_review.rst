@@ -10,7 +10,8 @@ R4-1 to R4-8 from a review of the hop limit change and the spare plan by a
 reader who had no part in them and read only the requirements, the plan and
 the change. R4-9 came from the hop limit revision's sign-off run. R5-1 to
 R5-5 came from the release review of e85289a, and R6 rows from a reading of
-the 1.2 GHz grade's plan by a reader who had no part in it. R2-2 replaces the
+the 1.2 GHz grade's plan by a reader who had no part in it. R7-1 came from
+the release run of 627bce4. R2-2 replaces the
 asynchronous reset assertion that DR-7 first chose.
 
 .. list-table::
@@ -431,6 +432,18 @@ asynchronous reset assertion that DR-7 first chose.
      - The interface specification gains a section on the speed grades:
        the grade's clock, its rate and latency, and where its budgets stand.
      - sign-off ``design`` of both grades
+   * - R7-1
+     - The hop limit revision's bench patch no longer applied once the base's
+       bench gained the ``adjacent`` case (design.json and
+       tests/gen_cases.py), so ``make signoff`` on 627bce4 failed every hop
+       step and the hop run. No step between the two changes had built the
+       hop sources.
+     - high
+     - The patch is made again on the present sources. The revision keeps
+       its released list of eleven base runs and ``hop``, since the bench
+       allows twelve runs and a thirteenth would break ``design``.
+     - ``make hop-src``; sign-off ``lock``, ``design``, ``bench`` and the
+       whole hop run on a clean clone of baa1325
 
 Each row names the bench run or flow report that covers it, whether or not
 that run exists yet. Bench runs carry the names used by the testbench, and

@@ -288,3 +288,13 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-24_grade_1200_closure.rst
+   * - release 1.4, ``make signoff`` on a clean checkout, hop limit revision on a second
+     - 627bce4, baa1325
+     - four revisions to GDS, own checks, four sign-off runs; base, I/O ECO and grade SIGNOFF PASS; hop steps failed on 627bce4, hop SIGNOFF OPEN (metal-only target) on baa1325
+     - +112.4 base, +68.8 I/O ECO, +73.9 hop, +41.8 grade (sign-off)
+     - 0
+     - +10.7 base, +7.6 I/O ECO, +10.7 hop, +10.9 grade
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-24_release_1_4.rst

@@ -42,12 +42,6 @@ grade").
   `signoff/pending` (runs/2026-12-24_hop_limit_signoff.rst). The earlier
   `equiv` and `rtl` misses came from the patch finder holding `test_mode`
   at 0, which let the reset synchronizer's output stand in for the reset.
-- **Release 1.3 is commit 2a3ed07** (runs/2026-12-24_release_1_3.rst):
-  `make signoff` on a clean clone passed every step; the base and the I/O
-  ECO ended SIGNOFF PASS and the hop limit revision SIGNOFF OPEN on its
-  metal-only target alone. Commits after 2a3ed07 change only the README and
-  the run records.
-
 - **1.2 GHz grade: signed off** on the layout of 0ae9d0b: the whole run
   `signoff run signoff/ahlen_gw_1200.toml -j 8 --record` ended SIGNOFF PASS
   with 29 checks passed and wrote the grade's rows of `runs/signoff.csv`
@@ -55,10 +49,19 @@ grade").
   deck at the rail stacks and missed 3% of static drop
   (runs/2026-12-24_grade_1200.rst); the grid of trial 4 in the plan closes
   both, with 0.3 mV left on VSS.
+- **Release 1.4 is commit baa1325** (runs/2026-12-24_release_1_4.rst).
+  `make signoff` on a clean clone of 627bce4 gave SIGNOFF PASS for the base,
+  the I/O ECO and the grade, with every own step of those three passing and
+  the four layouts rebuilt byte for byte. It failed on the hop limit
+  revision, whose bench patch no longer applied (R7-1). baa1325 fixes the
+  patch, and on a clean clone of it the hop steps passed and the hop run
+  ended SIGNOFF OPEN on its metal-only target alone. A single `make signoff`
+  of all four revisions on baa1325 has not been run. Commits after baa1325
+  change only documents and run records.
 
 Open items stand in `signoff/pending`: the hop limit revision's metal-only
 target (`ahlen_gw_hop:frozen`, `ahlen_gw_hop:goals:cells_added`). The review
-findings R5-1 to R5-5 and R6-1 to R6-7 stand in doc/design_review.rst with
+findings R5-1 to R5-5, R6-1 to R6-7 and R7-1 stand in doc/design_review.rst with
 what was fixed and what is open. Open among them: the grade is not laid out
 for the I/O ECO (R6-1: at the ECO's budgets scaled to 833 ps it keeps 27.6 ps
 on `s_axis_tvalid`, against the 100 ps the base keeps), and the 12 trial
@@ -164,17 +167,21 @@ that (72,000).
 
 ## Release
 
-**Release 1.3 is commit 2a3ed07** (runs/2026-12-24_release_1_3.rst): `make
-signoff` on a clean clone, with an empty build folder and an empty HOME,
-took 103 minutes (16 to build the three revisions and run the own checks,
-43 for the base's and the I/O revision's sign-off runs side by side, 45 for
-the hop limit revision's). Every step passed; `ahlen_gw` ended SIGNOFF PASS
-(30 passed, record check 18 of 18, faults 7 of 7), `ahlen_gw_eco` SIGNOFF
-PASS (31 passed, record check 19 of 19) and `ahlen_gw_hop` SIGNOFF OPEN (28
-passed, record check 18 of 18) with only its metal-only target open
-(`frozen`, `goals` cells_added 90, both in `signoff/pending`). The three
-layouts rebuilt byte for byte.
+**Release 1.4 is commit baa1325** (runs/2026-12-24_release_1_4.rst). `make
+signoff` on a clean clone of 627bce4, with an empty build folder and an empty
+HOME, took 116 minutes (23 to build the four revisions and run the own
+checks, 43 for the base's and the I/O revision's sign-off runs side by side,
+50 for the grade's). `ahlen_gw` ended SIGNOFF PASS (30 passed, record 18 of
+18, faults 7 of 7), `ahlen_gw_eco` SIGNOFF PASS (31 passed, record 19 of 19)
+and `ahlen_gw_1200` SIGNOFF PASS (30 passed, record 18 of 18, faults 5 of
+5). The hop limit revision's steps failed there (R7-1); on a clean clone of
+baa1325 its steps passed and `ahlen_gw_hop` ended SIGNOFF OPEN (28 passed,
+record 18 of 18) with only `frozen` and `goals` (cells_added 90) open, both
+in `signoff/pending`. All four layouts rebuilt byte for byte. One `make
+signoff` of the four revisions on baa1325 itself has not been run.
 
+Release 1.3 (2a3ed07, runs/2026-12-24_release_1_3.rst) signed off the base
+and the I/O ECO with the hop limit revision open on its metal-only target.
 Release 1.2 (b1db745, runs/2026-12-23_release_1_2.rst) signed off the base
 and the I/O ECO before the spare cells.
 Releases 1.1 (5c2221e) and 1.0 (bc92586) ended SIGNOFF OPEN on the static IR
@@ -187,7 +194,7 @@ needs). It runs the model's tests, the bench with coverage and mutants under
 sign-off, the four-state run, synthesis, the flow through global placement
 with its checks, equivalence of the placed netlist to the RTL, and the early
 sign-off run on the placed DEF, then places the 1.2 GHz grade and checks its
-floorplan. It took 9 minutes on four threads on a clean clone of 7383ba3.
+floorplan. It took 7.5 minutes on four threads on a clean clone of e8b9e66.
 
 `make signoff` is the sign-off of all four revisions. It first checks its
 prerequisites and stops with a list of what is missing: beyond the installed
@@ -206,8 +213,8 @@ and signoff/ahlen_gw_1200.toml after them (three at once ran out of memory).
 The verdict step alone is `make signoff-verdict`. Every step runs even when an earlier
 one fails, and the target fails unless every step passes and every run ends
 in SIGNOFF PASS or in SIGNOFF OPEN with only the rows of `signoff/pending`.
-Release 1.3's three-revision run took 103 minutes on 15 cores; the
-four-revision run has not been timed yet.
+The four-revision run took 116 minutes on 15 cores (release 1.4, with the
+hop steps failing early; the hop run alone takes about 45 minutes).
 
 Other targets: `make place` (through placement repair), `make cts`, `make route`
 (to the routed database), `make gds`, `make pictures`, `make picture`,
