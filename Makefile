@@ -147,7 +147,7 @@ SIGNOFF_LOG_DIR ?= build
 SIGNOFF_WAVES := signoff/ahlen_gw.toml,signoff/ahlen_gw_eco.toml signoff/ahlen_gw_hop.toml,signoff/ahlen_gw_1200.toml
 comma := ,
 SIGNOFF_CONFIGS := $(subst $(comma), ,$(SIGNOFF_WAVES))
-SIGNOFF_STEPS := route gds pictures check-floorplan check-cells scan-shift xcheck eco-ports-routed check-clock-tree handoff \
+SIGNOFF_STEPS := route gds pictures check-floorplan check-cells scan-shift xcheck prove-spacing eco-ports-routed check-clock-tree handoff \
   eco eco-check eco-equiv handoff-eco hop-src hop hop-equiv handoff-hop \
   grade-synth grade-route grade-gds grade-pictures grade-check-floorplan grade-check-cells grade-scan-shift \
   grade-xcheck grade-eco-ports-routed grade-check-clock-tree grade-equiv grade-handoff
@@ -155,7 +155,7 @@ SIGNOFF_STEPS := route gds pictures check-floorplan check-cells scan-shift xchec
 # Beyond the installed tools, make signoff needs two Python packages: pytest
 # for the model's planted fault, and python-sat for the patch proofs of the
 # hop limit revision.
-SIGNOFF_COMMANDS := signoff openroad sta klayout verilator $(TOOL_COMMANDS)
+SIGNOFF_COMMANDS := signoff openroad sta klayout verilator sby yices-smt2 $(TOOL_COMMANDS)
 SIGNOFF_MODULES := pytest pysat
 
 .PHONY: signoff signoff-prerequisites signoff-verdict
@@ -198,6 +198,7 @@ ci:
 	$(PYTHON) -m pytest -q tests
 	$(MAKE) bench
 	$(MAKE) xcheck
+	$(MAKE) prove-spacing
 	$(MAKE) synth
 	$(MAKE) gpl
 	$(MAKE) check-floorplan

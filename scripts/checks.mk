@@ -11,7 +11,7 @@ CHECK_DEF := $(firstword $(wildcard $(LAYOUT_DIR)/final.def) $(LAYOUT_DIR)/7_rep
 CHECK_CHAINS := $(if $(wildcard $(LAYOUT_DIR)/final.def),$(LAYOUT_DIR)/scan_chains_tree.txt,$(LAYOUT_DIR)/scan_chains.txt)
 PLANNED_CELLS := 48000
 
-.PHONY: scan-shift xcheck check-cells check-clock-tree
+.PHONY: scan-shift xcheck check-cells check-clock-tree prove-spacing
 
 # CELL MODELS
 $(CELL_MODELS): scripts/cell_models.py
@@ -36,6 +36,17 @@ scan-shift: $(LAYOUT_NETLIST) $(CELL_MODELS) $(CHECK_CHAINS)
 xcheck: $(CELL_MODELS)
 	$(PYTHON) scripts/xcheck.py --log $(CHECKS_DIR)/xcheck/sim.log -- \
 	  $(XCHECK_SIM) $(RTL_FILES) $(CELL_MODELS) $(MACRO_MODELS) tb/ahlen_gw_xcheck_tb.sv
+
+# BANK SPACING
+# A proof on the RTL that no table bank is accessed at the edge right after a
+# read (formal/spacing.sv), which the two mutant survivors would need to show
+# (doc/design_review.rst, R5-1). The same job on a copy whose clearing walk
+# reads must end in a failed assertion first.
+FORMAL_DIR := build/formal
+prove-spacing:
+	$(PYTHON) scripts/prove_spacing.py --work $(FORMAL_DIR)/spacing_bad \
+	  --patch tests/cases/spacing_bad/walk_reads.patch --expect fail
+	$(PYTHON) scripts/prove_spacing.py --work $(FORMAL_DIR)/spacing
 
 # CELL COUNTS
 # The synthesized netlist is held to 1.5 times the planned size, and the
