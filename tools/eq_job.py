@@ -64,6 +64,10 @@ def main():
     parser.add_argument("--constant", action="append", default=[], help="NAME=VALUE")
     parser.add_argument("--rename-list", help="lines 'OLD NEW': instances of the netlist's copy that take the names of the registers that they stand for")
     parser.add_argument("--clock", action="append", required=True)
+    parser.add_argument("--mode", default="replace", choices=["replace", "reset"],
+                        help="replace: each power-up of the netlist acts as one of the RTL; reset: both from a reset")
+    parser.add_argument("--reset", action="append", default=[], help="NAME=VALUE held during the reset (mode reset)")
+    parser.add_argument("--reset-cycles", type=int, default=4)
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -105,7 +109,7 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(libraries)}",
-        "mode: replace",
+        f"mode: {args.mode}",
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
@@ -115,6 +119,12 @@ def main():
         "report_json: 'report.json'",
         "log_file: 'eqcheck.log'",
     ]
+    if args.mode == "reset":
+        if not args.reset:
+            sys.exit("eq_job: mode reset needs --reset")
+        resets = ", ".join(item.replace("=", ": ") for item in args.reset)
+        job.append(f"reset: {{{resets}}}")
+        job.append(f"reset_cycles: {args.reset_cycles}")
     if constants:
         job.append(f"constants: {{{constants}}}")
     (job_dir / "job.yaml").write_text("\n".join(job) + "\n")

@@ -45,6 +45,41 @@ define prove_equal
 	@touch $(1)/passed
 endef
 
+# MUTANT PROBE
+# For each patch of tests/cases/mutants/ (a mutant that the bench lets
+# survive), synthesizes a patched copy of the RTL and asks eqcheck whether it
+# equals the RTL from a reset, with scan_en and test_mode held low. The
+# verdict line goes to build/mutants/NAME/verdict.txt. The probe records an
+# answer and claims nothing: NOT-EQUIVALENT (exit 1) and INCONCLUSIVE (exit 2)
+# are written down as they are, and the target fails only when a job cannot
+# be built or the tool refuses it or cannot run (exit 3 to 5).
+MUTANT_DIR := $(BUILD_DIR)/mutants
+MUTANT_WALL_S ?= 1800
+MUTANT_PATCHES := $(sort $(wildcard tests/cases/mutants/*.patch))
+.PHONY: mutant-equiv
+mutant-equiv: $(NETLIST)
+	@test -n "$(MUTANT_PATCHES)" || { echo "mutant-equiv: no patch in tests/cases/mutants"; exit 1; }
+	@for patch in $(MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); dir=$(MUTANT_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/src $$dir/in; \
+	  cp --parents $(RTL_FILES) $$dir/src/; \
+	  patch -p1 -s -d $$dir/src -i $(CURDIR)/$$patch || { echo "mutant-equiv: $$patch does not apply"; exit 1; }; \
+	  $(FLOW_BUDGETS) $(SYNTH_RUN) $(TOP) $$dir/synth $(FUNC_SDC) $(THREADS) $(addprefix $$dir/src/,$(RTL_FILES)) \
+	    > $$dir/synth.log 2>&1 || { tail -20 $$dir/synth.log; exit 1; }; \
+	  gatesyn ref --top $(TOP) --threads $(THREADS) \
+	    $(addprefix --lib ,$(shell cat $(SYNTH_DIR)/liberty.txt)) \
+	    --remove-port scan_out --findings $$dir/in/ref.findings -o $$dir/in/ref.v $(RTL_FILES) \
+	    > $$dir/ref.log 2>&1 || { tail -20 $$dir/ref.log; exit 1; }; \
+	  $(PYTHON) $(EQ_TOOLS) --dir $$dir --top $(TOP) --netlist $$dir/synth/$(TOP).v --stages $$dir/synth/stages \
+	    --liberty-list $$dir/synth/liberty.txt --remove-port scan_out --constant scan_en=0 --constant test_mode=0 \
+	    --mode reset --reset rst_n=0 --reset-cycles 4 --clock clk --wall $(MUTANT_WALL_S) --threads $(THREADS) || exit 1; \
+	  (cd $$dir && eqcheck --config job.yaml > run.log 2>&1); status=$$?; \
+	  { echo "$$name: exit $$status"; grep -h "Found difference\|Verdict" $$dir/run.log; } > $$dir/verdict.txt; \
+	  cat $$dir/verdict.txt; \
+	  grep -q "Verdict" $$dir/run.log || { echo "mutant-equiv: $$name gave no verdict"; exit 1; }; \
+	  if [ $$status -gt 2 ]; then echo "mutant-equiv: $$name: the job was refused or could not run"; exit 1; fi; \
+	done
+
 # Aliases under the tools' own names.
 .PHONY: eqcheck
 eqcheck: equiv
