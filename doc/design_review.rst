@@ -311,10 +311,26 @@ asynchronous reset assertion that DR-7 first chose.
        of VNI bank 0 and bucket bank 5 right behind and ahead of lookups of
        the same words. Both mutants still survive. Every bank request is
        decoded from the one ``parse_valid`` pulse, which comes at most every
-       other cycle, so no bank is accessed on consecutive edges, and the
-       second mutant changes only the SID banks' address while they are
-       idle. They stay listed as weaknesses.
-     - adjacent; sign-off ``mutants`` 28 of 30 and 20 of 20
+       other cycle, and the clearing walk only writes: ``make
+       prove-spacing`` proves by induction on the RTL that after a reset no
+       VNI or bucket bank is accessed at the edge right after a read, and
+       fails on a copy whose walk reads (formal/spacing.sv). With that
+       spacing, the inverted clock moves each access of the bank half a cycle
+       earlier and its read data is still captured at the same edge; with
+       ``captured`` stuck at 1, bank 5's compare and hit registers load again
+       at every edge, and differ from the RTL's only in cycles in which the
+       resolver does not sample them, which changes only the SID banks'
+       address while they are idle. That second step is reasoning, not
+       proof. The equivalence tool compares macros at their pins, so it
+       cannot decide the first mutant at any scope that keeps the macro
+       whole: ``make mutant-equiv`` ends NOT-EQUIVALENT at
+       ``u_vni_bank0.u_macro.clk``. On the second it ended without an answer
+       after its 30-minute budget at the top, the smallest scope that holds
+       both the request spacing and the resolver, with no run found in which
+       the outputs part (runs/2026-12-24_mutant_survivors.rst). Both stay
+       listed as weaknesses.
+     - adjacent; sign-off ``mutants`` 28 of 30 and 20 of 20; ``make
+       prove-spacing``; ``make mutant-equiv``
    * - R5-2
      - Each rail stack column (one every 1.62 um) leaves about 22
        horizontal tracks a gcell row in the band where the configuration
