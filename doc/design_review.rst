@@ -323,7 +323,7 @@ asynchronous reset assertion that DR-7 first chose.
        address while they are idle. That second step is reasoning, not
        proof. The equivalence tool compares macros at their pins, so it
        cannot decide the first mutant at any scope that keeps the macro
-       whole: ``make mutant-equiv`` ends NOT-EQUIVALENT at
+       whole: ``make mutant-equiv`` finds it unequal at
        ``u_vni_bank0.u_macro.clk``. On the second it ended without an answer
        after its 30-minute budget at the top, the smallest scope that holds
        both the request spacing and the resolver, with no run found in which
@@ -459,7 +459,8 @@ asynchronous reset assertion that DR-7 first chose.
        its released list of eleven base runs and ``hop``, since the bench
        allows twelve runs and a thirteenth would break ``design``.
      - ``make hop-src``; sign-off ``lock``, ``design``, ``bench`` and the
-       whole hop run on a clean clone of baa1325
+       whole hop run on a clean clone of baa1325; ``make signoff`` on a clean
+       clone of 10abff6 (runs/2026-12-24_release_1_4_make_signoff.rst)
 
 Each row names the bench run or flow report that covers it, whether or not
 that run exists yet. Bench runs carry the names used by the testbench, and

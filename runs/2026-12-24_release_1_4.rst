@@ -1,6 +1,11 @@
 Release 1.4: make signoff on 627bce4, hop limit revision on baa1325
 ===================================================================
 
+The single ``make signoff`` of all four revisions that this record lacks was
+run later on 10abff6, which is release 1.4
+(runs/2026-12-24_release_1_4_make_signoff.rst). This record keeps the two
+partial runs that came before it.
+
 ``make signoff`` was run on a clean clone of commit 627bce4, which holds the
 1.2 GHz grade signed off on the layout of 0ae9d0b, the clock tree check, the
 hand-off SDC units (R5-4) and the verdict fix (R5-5), with an empty build
@@ -51,7 +56,7 @@ Lines from the two runs' output:
    == make check-clock-tree       SS: 12161 registers, mean 394.9 ps, spread 27.3 ps; 194 clock gates, most ahead 133.2 ps
    == make handoff                clock to output ss 557.3 ps, tt 414.8 ps, ff 333.0 ps; PASS
    == make eco, eco-check         4823 checks passed, 0 failed
-   == make eco-equiv              Verdict: EQUIVALENT (exit 0)
+   == make eco-equiv              equivalent
    == make handoff-eco            clock to output ss 582.9 ps, tt 431.9 ps, ff 345.7 ps; PASS
    == make hop-src ... handoff-hop   eco/hop/bench.patch does not apply (627bce4)
    == make grade-synth            PASS: SLVT is 0.9% of cells
@@ -62,7 +67,7 @@ Lines from the two runs' output:
    == make grade-xcheck           PASS: four-state run, 332 edges
    == make grade-eco-ports-routed PASS: handshake ports keep 0 ps at the specification's budgets
    == make grade-check-clock-tree SS: 12161 registers, mean 339.4 ps, spread 21.3 ps; 194 clock gates, most ahead 121.7 ps
-   == make grade-equiv            Verdict: EQUIVALENT (exit 0)
+   == make grade-equiv            equivalent
    == make grade-handoff          clock to output ss 488.2 ps, tt 365.0 ps, ff 294.9 ps; PASS
    SIGNOFF PASS ahlen_gw: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS ahlen_gw_eco: 31 passed; not applicable: antenna, rebuilt, levels
@@ -73,7 +78,7 @@ Lines from the two runs' output:
 
    clean clone of baa1325:
    == make hop-src, hop           final.def abc86a81...
-   == make hop-equiv              Verdict: EQUIVALENT (exit 0)
+   == make hop-equiv              equivalent
    == make handoff-hop            PASS: hand-off views agree with the top's ports
    SIGNOFF OPEN ahlen_gw_hop (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
 

@@ -298,3 +298,23 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-24_release_1_4.rst
+   * - release 1.4: ``make signoff`` on a clean clone of 10abff6 (148 minutes)
+     - 10abff6
+     - four revisions to GDS, own checks, four sign-off runs; base, I/O ECO and grade SIGNOFF PASS, hop SIGNOFF OPEN on its metal-only target alone; exit 0
+     - +112.4 base, +68.8 I/O ECO, +73.9 hop, +41.8 grade (sign-off)
+     - 0
+     - +10.7 base, +7.6 I/O ECO, +10.7 hop, +10.9 grade
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-24_release_1_4_make_signoff.rst
+   * - bank spacing proof and mutant probe (R5-1)
+     - 568aae2, 3b49c87
+     - RTL only: spacing proved by induction, fails on a bad copy; survivors not decided equal
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 2026-12-24_mutant_survivors.rst

@@ -49,15 +49,18 @@ grade").
   deck at the rail stacks and missed 3% of static drop
   (runs/2026-12-24_grade_1200.rst); the grid of trial 4 in the plan closes
   both, with 0.3 mV left on VSS.
-- **Release 1.4 is commit baa1325** (runs/2026-12-24_release_1_4.rst).
-  `make signoff` on a clean clone of 627bce4 gave SIGNOFF PASS for the base,
-  the I/O ECO and the grade, with every own step of those three passing and
-  the four layouts rebuilt byte for byte. It failed on the hop limit
-  revision, whose bench patch no longer applied (R7-1). baa1325 fixes the
-  patch, and on a clean clone of it the hop steps passed and the hop run
-  ended SIGNOFF OPEN on its metal-only target alone. A single `make signoff`
-  of all four revisions on baa1325 has not been run. Commits after baa1325
-  change only documents and run records.
+- **Release 1.4 is commit 10abff6** (runs/2026-12-24_release_1_4_make_signoff.rst).
+  One `make signoff` on a clean clone of it exited 0: SIGNOFF PASS for the
+  base, the I/O ECO and the grade, SIGNOFF OPEN for the hop limit revision
+  on its two metal-only rows alone, every own step passing, and the four
+  layouts rebuilt byte for byte.
+- **After the release**: 568aae2 adds the bank spacing proof (`make
+  prove-spacing`, in `make ci` and in `make signoff`'s steps), and 252b01d
+  to d810c41 add the mutant probe (`make mutant-equiv`) and their records
+  (R5-1, runs/2026-12-24_mutant_survivors.rst). They change no layout, no
+  sign-off configuration and no RTL; `make prove-spacing` passed on them and
+  `make ci` on the landed commit, but no whole `make signoff` has run on
+  them.
 
 Open items stand in `signoff/pending`: the hop limit revision's metal-only
 target (`ahlen_gw_hop:frozen`, `ahlen_gw_hop:goals:cells_added`). The review
@@ -71,8 +74,13 @@ The `lock_macro_power` row is gone: the locked macro power is larger than the
 specification's, and a pass at it covers the specification's load
 (doc/plan.rst, "Power grid and IR drop"). Two mutant survivors of the bench,
 outside the hop logic, still survive the new case `adjacent`, which reads
-and writes their banks right behind and ahead of lookups: no bank is ever
-accessed on consecutive edges, and they stay listed as weaknesses (R5-1).
+and writes their banks right behind and ahead of lookups. Both could show
+only if a bank were accessed at the edge right after a read; `make
+prove-spacing` proves by induction on the RTL that none is, and fails on a
+copy whose clearing walk reads. The equivalence tool finds the inverted
+macro clock unequal at the macro's pin, which it compares, and gave no
+answer on `captured` stuck at 1 within 30 minutes. They stay listed as
+weaknesses, with that reason (R5-1, runs/2026-12-24_mutant_survivors.rst).
 
 **RTL freeze**: the RTL is frozen at commit 447bc85 (doc/plan.rst, "RTL freeze
 and outline"). The floorplan takes the frozen die (330.357 x 166.259 um,
@@ -129,7 +137,7 @@ base of 4ed9343 (runs/2026-12-24_hop_limit_signoff.rst).
 
 | target | hop limit revision | commit, run |
 | --- | --- | --- |
-| bench, coverage, mutants on the patched RTL | pass (12 runs; two mutant survivors, both outside the hop logic, reasoned equivalent) | 6532f05, hop run |
+| bench, coverage, mutants on the patched RTL | pass (12 runs; two mutant survivors, both outside the hop logic, listed in R5-1) | 6532f05, hop run |
 | metal-only change: no cell added, removed, moved or resized, base layers kept | missed: -534.9, -482.8 and -290.8 ps at SS in three attempts; listed in `signoff/pending` | attempt 1 on the spare set before 4ed9343, attempts 2 and 3 on 4ed9343 (runs/2026-12-23_hop_limit.rst); `make hop HOP_NEW_CELLS=0` repeats the last |
 | all-layer change routed on the base | 90 new gates, 9 spare flops under their own names, 189 nets routed again, 0 violations; cells_added 90, cells_removed, moved and resized 0 | 6532f05, `make hop`, hop run |
 | patch equal to the synthesized patched RTL | proved at all 164 changed points and new registers by the patch finder | 6532f05, `make hop-patch` |
@@ -167,18 +175,18 @@ that (72,000).
 
 ## Release
 
-**Release 1.4 is commit baa1325** (runs/2026-12-24_release_1_4.rst). `make
-signoff` on a clean clone of 627bce4, with an empty build folder and an empty
-HOME, took 116 minutes (23 to build the four revisions and run the own
-checks, 43 for the base's and the I/O revision's sign-off runs side by side,
-50 for the grade's). `ahlen_gw` ended SIGNOFF PASS (30 passed, record 18 of
-18, faults 7 of 7), `ahlen_gw_eco` SIGNOFF PASS (31 passed, record 19 of 19)
-and `ahlen_gw_1200` SIGNOFF PASS (30 passed, record 18 of 18, faults 5 of
-5). The hop limit revision's steps failed there (R7-1); on a clean clone of
-baa1325 its steps passed and `ahlen_gw_hop` ended SIGNOFF OPEN (28 passed,
-record 18 of 18) with only `frozen` and `goals` (cells_added 90) open, both
-in `signoff/pending`. All four layouts rebuilt byte for byte. One `make
-signoff` of the four revisions on baa1325 itself has not been run.
+**Release 1.4 is commit 10abff6** (runs/2026-12-24_release_1_4_make_signoff.rst).
+`make signoff` on a clean clone of 10abff6, with an empty build folder and an
+empty HOME, took 148 minutes and exited 0 ("every step passed, every
+revision SIGNOFF PASS or OPEN on signoff/pending alone"). `ahlen_gw` ended
+SIGNOFF PASS (30 passed, record 18 of 18, faults 7 of 7), `ahlen_gw_eco`
+SIGNOFF PASS (31 passed, record 19 of 19), `ahlen_gw_1200` SIGNOFF PASS (30
+passed, record 18 of 18, faults 5 of 5) and `ahlen_gw_hop` SIGNOFF OPEN (28
+passed, record 18 of 18) with only `frozen` and `goals` (cells_added 90)
+open, both in `signoff/pending`. Every own step passed, and all four layouts
+rebuilt byte for byte (`final.def` ce72bec2..., fbbcd498..., abc86a81...,
+7a5d3e0c...). Two earlier partial runs, on 627bce4 and baa1325, stand in
+runs/2026-12-24_release_1_4.rst.
 
 Release 1.3 (2a3ed07, runs/2026-12-24_release_1_3.rst) signed off the base
 and the I/O ECO with the hop limit revision open on its metal-only target.
@@ -194,7 +202,10 @@ needs). It runs the model's tests, the bench with coverage and mutants under
 sign-off, the four-state run, synthesis, the flow through global placement
 with its checks, equivalence of the placed netlist to the RTL, and the early
 sign-off run on the placed DEF, then places the 1.2 GHz grade and checks its
-floorplan. It took 7.5 minutes on four threads on a clean clone of e8b9e66.
+floorplan. Since 568aae2 it also runs the bank spacing proof
+(`make prove-spacing`), whose prover is SymbiYosys with Yices, both installed
+on the machine. It took 10 minutes on four threads on a clean clone of
+10abff6.
 
 `make signoff` is the sign-off of all four revisions. It first checks its
 prerequisites and stops with a list of what is missing: beyond the installed
@@ -213,8 +224,12 @@ and signoff/ahlen_gw_1200.toml after them (three at once ran out of memory).
 The verdict step alone is `make signoff-verdict`. Every step runs even when an earlier
 one fails, and the target fails unless every step passes and every run ends
 in SIGNOFF PASS or in SIGNOFF OPEN with only the rows of `signoff/pending`.
-The four-revision run took 116 minutes on 15 cores (release 1.4, with the
-hop steps failing early; the hop run alone takes about 45 minutes).
+The four-revision run took 148 minutes on 15 cores on a clean clone of
+10abff6 (release 1.4), with other jobs sharing the machine: 42 for the
+builds and own checks, 56 for the base's and the I/O revision's runs side by
+side, 51 for the hop limit revision's and the grade's. Since 568aae2 its
+steps include `make prove-spacing`, and its prerequisite check looks for
+`sby` and `yices-smt2` too.
 
 Other targets: `make place` (through placement repair), `make cts`, `make route`
 (to the routed database), `make gds`, `make pictures`, `make picture`,
@@ -223,7 +238,10 @@ Other targets: `make place` (through placement repair), `make cts`, `make route`
 `make eco`, `make eco-check`, `make eco-equiv`, `make handoff-eco`,
 `make spares`, `make hop-src`, `make hop-synth`, `make hop-patch`, `make hop`,
 `make hop-equiv`, `make handoff-hop`, `make signoff-prerequisites`,
-`make supply-sources`, `make plan-profile`, `make check-clock-tree`. `make grade-TARGET` makes TARGET
+`make supply-sources`, `make plan-profile`, `make check-clock-tree`,
+`make prove-spacing`, and the probe `make mutant-equiv` (about 30 minutes;
+it records what the equivalence tool says about the bench's two mutant
+survivors and passes nothing). `make grade-TARGET` makes TARGET
 for the 1.2 GHz grade in its own folders (for example `make grade-route`,
 `make grade-check-floorplan`, `make grade-supply-sources`).
 Stages rerun when the content of their inputs changes. Build results go to
