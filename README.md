@@ -204,8 +204,8 @@ with its checks, equivalence of the placed netlist to the RTL, and the early
 sign-off run on the placed DEF, then places the 1.2 GHz grade and checks its
 floorplan. Since 568aae2 it also runs the bank spacing proof
 (`make prove-spacing`), whose prover is SymbiYosys with Yices, both installed
-on the machine. It took 10 minutes on four threads on a clean clone of
-10abff6.
+on the machine. `.ci/run` took 12.4 minutes on four threads on a clean clone
+of a69b3b0, with only PATH and an empty HOME.
 
 `make signoff` is the sign-off of all four revisions. It first checks its
 prerequisites and stops with a list of what is missing: beyond the installed
