@@ -1,5 +1,20 @@
-Release 1.4: make signoff on 10abff6
-====================================
+Release 1.4: make signoff on cdbe8d6 and 10abff6
+================================================
+
+Release 1.4 is commit cdbe8d6. ``make signoff`` ran in full on clean clones
+of two commits, in the same way, and gave the same verdicts and figures:
+
+- cdbe8d6, from 19:13 to 21:47, 154 minutes with nothing else on the
+  machine: 47 for the builds and own checks (now with ``make
+  prove-spacing``), 52 for the base's and the I/O revision's sign-off runs
+  side by side, and 55 for the hop limit revision's and the grade's. It exited
+  0 with the same line, and ``make prove-spacing`` passed among its steps.
+  The commits from 10abff6 to cdbe8d6 add the bank spacing proof, the mutant
+  probe and documents, and change no layout, RTL or sign-off configuration.
+- 10abff6, described below.
+
+The four layouts rebuilt byte for byte in both clones, and every figure of
+the table below is the same in both runs.
 
 ``make signoff`` was run once on a clean clone of commit 10abff6, with an
 empty build folder and an empty HOME (only PATH set), at four layout threads
@@ -16,8 +31,10 @@ revision's and the grade's side by side. It exited 0 with
 
 Other jobs shared the machine during the run (the bank spacing proof and the
 mutant probe of runs/2026-12-24_mutant_survivors.rst, at two to four
-threads), which is why it took longer than the 116 minutes of the run on
-627bce4 (runs/2026-12-24_release_1_4.rst).
+threads). The run on 627bce4 took 116 minutes (runs/2026-12-24_release_1_4.rst),
+with the hop steps failing early; the quiet run on cdbe8d6 took 154, so the
+time depends on more than the load, and 150 minutes is the figure to plan
+with.
 
 Commit 10abff6 differs from baa1325 only in documents and run records, and
 from 627bce4, whose ``make signoff`` failed on the hop limit revision's bench
@@ -99,8 +116,8 @@ survivors are the same in all four runs (R5-1, runs/2026-12-24_mutant_survivors.
 Result
 ------
 
-Release 1.4 is commit 10abff6: from a clean checkout of it, with only the
-README's prerequisites, ``make signoff`` gives SIGNOFF PASS for
+Release 1.4 is commit cdbe8d6: from a clean checkout of it (and of
+10abff6), with only the README's prerequisites, ``make signoff`` gives SIGNOFF PASS for
 ``ahlen_gw``, ``ahlen_gw_eco`` and ``ahlen_gw_1200``, SIGNOFF OPEN for
 ``ahlen_gw_hop`` on its two metal-only rows alone, passes every own step, and
 rebuilds the four layouts byte for byte.

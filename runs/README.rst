@@ -298,8 +298,8 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-24_release_1_4.rst
-   * - release 1.4: ``make signoff`` on a clean clone of 10abff6 (148 minutes)
-     - 10abff6
+   * - release 1.4: ``make signoff`` on clean clones of cdbe8d6 (154 minutes) and 10abff6 (148 minutes)
+     - cdbe8d6, 10abff6
      - four revisions to GDS, own checks, four sign-off runs; base, I/O ECO and grade SIGNOFF PASS, hop SIGNOFF OPEN on its metal-only target alone; exit 0
      - +112.4 base, +68.8 I/O ECO, +73.9 hop, +41.8 grade (sign-off)
      - 0

@@ -49,18 +49,17 @@ grade").
   deck at the rail stacks and missed 3% of static drop
   (runs/2026-12-24_grade_1200.rst); the grid of trial 4 in the plan closes
   both, with 0.3 mV left on VSS.
-- **Release 1.4 is commit 10abff6** (runs/2026-12-24_release_1_4_make_signoff.rst).
-  One `make signoff` on a clean clone of it exited 0: SIGNOFF PASS for the
+- **Release 1.4 is commit cdbe8d6** (runs/2026-12-24_release_1_4_make_signoff.rst).
+  `make signoff` on clean clones of cdbe8d6 and of 10abff6 exited 0: SIGNOFF PASS for the
   base, the I/O ECO and the grade, SIGNOFF OPEN for the hop limit revision
   on its two metal-only rows alone, every own step passing, and the four
   layouts rebuilt byte for byte.
-- **After the release**: 568aae2 adds the bank spacing proof (`make
+- Between 10abff6 and cdbe8d6, 568aae2 adds the bank spacing proof (`make
   prove-spacing`, in `make ci` and in `make signoff`'s steps), and 252b01d
   to d810c41 add the mutant probe (`make mutant-equiv`) and their records
   (R5-1, runs/2026-12-24_mutant_survivors.rst). They change no layout, no
-  sign-off configuration and no RTL; `make prove-spacing` passed on them and
-  `make ci` on the landed commit, but no whole `make signoff` has run on
-  them.
+  sign-off configuration and no RTL. Commits after cdbe8d6 change only the
+  README and run records.
 
 Open items stand in `signoff/pending`: the hop limit revision's metal-only
 target (`ahlen_gw_hop:frozen`, `ahlen_gw_hop:goals:cells_added`). The review
@@ -175,10 +174,11 @@ that (72,000).
 
 ## Release
 
-**Release 1.4 is commit 10abff6** (runs/2026-12-24_release_1_4_make_signoff.rst).
-`make signoff` on a clean clone of 10abff6, with an empty build folder and an
-empty HOME, took 148 minutes and exited 0 ("every step passed, every
-revision SIGNOFF PASS or OPEN on signoff/pending alone"). `ahlen_gw` ended
+**Release 1.4 is commit cdbe8d6** (runs/2026-12-24_release_1_4_make_signoff.rst).
+`make signoff` on a clean clone of cdbe8d6, with an empty build folder and an
+empty HOME, took 154 minutes with nothing else on the machine and exited 0 ("every
+step passed, every revision SIGNOFF PASS or OPEN on signoff/pending
+alone"), as it did on 10abff6 in 148 minutes. `ahlen_gw` ended
 SIGNOFF PASS (30 passed, record 18 of 18, faults 7 of 7), `ahlen_gw_eco`
 SIGNOFF PASS (31 passed, record 19 of 19), `ahlen_gw_1200` SIGNOFF PASS (30
 passed, record 18 of 18, faults 5 of 5) and `ahlen_gw_hop` SIGNOFF OPEN (28
@@ -224,12 +224,11 @@ and signoff/ahlen_gw_1200.toml after them (three at once ran out of memory).
 The verdict step alone is `make signoff-verdict`. Every step runs even when an earlier
 one fails, and the target fails unless every step passes and every run ends
 in SIGNOFF PASS or in SIGNOFF OPEN with only the rows of `signoff/pending`.
-The four-revision run took 148 minutes on 15 cores on a clean clone of
-10abff6 (release 1.4), with other jobs sharing the machine: 42 for the
-builds and own checks, 56 for the base's and the I/O revision's runs side by
-side, 51 for the hop limit revision's and the grade's. Since 568aae2 its
-steps include `make prove-spacing`, and its prerequisite check looks for
-`sby` and `yices-smt2` too.
+The four-revision run took 154 minutes on 15 cores on a clean clone of
+cdbe8d6 (release 1.4): 47 for the builds and own checks, 52 for the base's
+and the I/O revision's runs side by side, 55 for the hop limit revision's and
+the grade's. Since 568aae2 its steps include `make prove-spacing`, and its
+prerequisite check looks for `sby` and `yices-smt2` too.
 
 Other targets: `make place` (through placement repair), `make cts`, `make route`
 (to the routed database), `make gds`, `make pictures`, `make picture`,
