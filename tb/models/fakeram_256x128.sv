@@ -10,13 +10,16 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
-  // A write replaces the word. The read data of a write cycle is the old word,
-  // and the output holds while the macro is not enabled.
+  // A write replaces the word, and the read data of a write cycle is the old
+  // word. As in the kit's own model, the read data are unknown after a cycle
+  // without ce_in, so logic must take them at the edge after the read.
   always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
       if (we_in)
         mem[addr_in] <= wd_in;
+    end else begin
+      rd_out <= 'x;
     end
   end
 

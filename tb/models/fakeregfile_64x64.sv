@@ -18,10 +18,14 @@ module fakeregfile_64x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
-  // A read of the word being written returns the old word.
+  // A read of the word being written returns the old word. As in the kit's
+  // own model, the read data are unknown after a cycle without ren_in, so
+  // logic must take them at the edge after the read.
   always @(posedge rclk) begin
     if (ren_in)
       rdata_out <= mem[raddr_in];
+    else
+      rdata_out <= 'x;
   end
 
 endmodule
