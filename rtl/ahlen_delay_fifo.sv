@@ -48,15 +48,17 @@ module ahlen_delay_fifo #(
   end
 
   // DATA MACROS
-  logic [511:0] read_data;
+  logic [511:0]    read_data;
+  logic            macro_read;
+  logic [BITS-1:0] macro_read_address;
 
   ahlen_sram_64x64_2p u_fifo_bank0 (
     .clk           (clk),
     .write         (beat_valid),
     .write_address (write_pointer[BITS-1:0]),
     .write_data    (beat_data[63:0]),
-    .read          (read),
-    .read_address  (read_pointer[BITS-1:0]),
+    .read          (macro_read),
+    .read_address  (macro_read_address),
     .read_data     (read_data[63:0])
   );
 
@@ -65,8 +67,8 @@ module ahlen_delay_fifo #(
     .write         (beat_valid),
     .write_address (write_pointer[BITS-1:0]),
     .write_data    (beat_data[127:64]),
-    .read          (read),
-    .read_address  (read_pointer[BITS-1:0]),
+    .read          (macro_read),
+    .read_address  (macro_read_address),
     .read_data     (read_data[127:64])
   );
 
@@ -75,8 +77,8 @@ module ahlen_delay_fifo #(
     .write         (beat_valid),
     .write_address (write_pointer[BITS-1:0]),
     .write_data    (beat_data[191:128]),
-    .read          (read),
-    .read_address  (read_pointer[BITS-1:0]),
+    .read          (macro_read),
+    .read_address  (macro_read_address),
     .read_data     (read_data[191:128])
   );
 
@@ -85,8 +87,8 @@ module ahlen_delay_fifo #(
     .write         (beat_valid),
     .write_address (write_pointer[BITS-1:0]),
     .write_data    (beat_data[255:192]),
-    .read          (read),
-    .read_address  (read_pointer[BITS-1:0]),
+    .read          (macro_read),
+    .read_address  (macro_read_address),
     .read_data     (read_data[255:192])
   );
 
@@ -95,8 +97,8 @@ module ahlen_delay_fifo #(
     .write         (beat_valid),
     .write_address (write_pointer[BITS-1:0]),
     .write_data    (beat_data[319:256]),
-    .read          (read),
-    .read_address  (read_pointer[BITS-1:0]),
+    .read          (macro_read),
+    .read_address  (macro_read_address),
     .read_data     (read_data[319:256])
   );
 
@@ -105,8 +107,8 @@ module ahlen_delay_fifo #(
     .write         (beat_valid),
     .write_address (write_pointer[BITS-1:0]),
     .write_data    (beat_data[383:320]),
-    .read          (read),
-    .read_address  (read_pointer[BITS-1:0]),
+    .read          (macro_read),
+    .read_address  (macro_read_address),
     .read_data     (read_data[383:320])
   );
 
@@ -115,8 +117,8 @@ module ahlen_delay_fifo #(
     .write         (beat_valid),
     .write_address (write_pointer[BITS-1:0]),
     .write_data    (beat_data[447:384]),
-    .read          (read),
-    .read_address  (read_pointer[BITS-1:0]),
+    .read          (macro_read),
+    .read_address  (macro_read_address),
     .read_data     (read_data[447:384])
   );
 
@@ -125,8 +127,8 @@ module ahlen_delay_fifo #(
     .write         (beat_valid),
     .write_address (write_pointer[BITS-1:0]),
     .write_data    (beat_data[511:448]),
-    .read          (read),
-    .read_address  (read_pointer[BITS-1:0]),
+    .read          (macro_read),
+    .read_address  (macro_read_address),
     .read_data     (read_data[511:448])
   );
 
@@ -157,17 +159,22 @@ module ahlen_delay_fifo #(
   end
 
   // READ STAGE
-  // The macros hold their read data until the next read, so the read stage
-  // waits there while the output register is full.
-  logic       read_valid;
-  logic [6:0] read_side;
-  logic       output_load;
-  logic       read_free;
-  logic       read_clk;
+  // The macros give read data only in the cycle after a read, so a read
+  // stage that waits for the output register reads its word again.
+  logic            read_valid;
+  logic [6:0]      read_side;
+  logic [BITS-1:0] read_address;
+  logic            output_load;
+  logic            read_free;
+  logic            read_hold;
+  logic            read_clk;
 
   assign output_load = read_valid && (!out_valid || out_take);
-  assign read_free = !read_valid || output_load;
+  assign read_hold = read_valid && !output_load;
+  assign read_free = !read_hold;
   assign read = !empty && read_free;
+  assign macro_read = read || read_hold;
+  assign macro_read_address = read_hold ? read_address : read_pointer[BITS-1:0];
 
   ahlen_clock_gate u_read_gate (
     .clk         (clk),
@@ -178,15 +185,18 @@ module ahlen_delay_fifo #(
 
   always_ff @(posedge read_clk) begin
     read_side <= sides[read_pointer[BITS-1:0]];
+    read_address <= read_pointer[BITS-1:0];
   end
 
+  // A word is given back to the ingress credits only when it leaves the read
+  // stage, so that no write lands on a word that is still being read.
   always_ff @(posedge clk) begin
     if (reset) begin
       read_valid <= 1'b0;
       beat_pop <= 1'b0;
     end else begin
-      read_valid <= read || (read_valid && !output_load);
-      beat_pop <= read;
+      read_valid <= read || read_hold;
+      beat_pop <= output_load;
     end
   end
 

@@ -71,10 +71,15 @@ module ahlen_encap (
 
   // SID BANKS
   // Local configuration accesses to the banks happen here, where hits read
-  // their lists, so that they keep stream order.
+  // their lists, so that they keep stream order. The banks give read data
+  // only in the cycle after a read, so a fetch that waits for the capture
+  // stage reads its words again.
   logic         head_hit;
   logic         head_config;
   logic         head_bank_access;
+  logic         fetch_hold;
+  logic [3:0]   fetch_reread;
+  logic [7:0]   fetch_index;
   logic [3:0]   bank_enable;
   logic [3:0]   bank_write;
   logic [7:0]   bank_address;
@@ -84,15 +89,16 @@ module ahlen_encap (
   assign head_hit = head_kind == KIND_HIT;
   assign head_config = head_kind == KIND_CONFIG;
   assign head_bank_access = head_config && head_cfg_local && !head_cfg_error && !head_cfg_target[2];
-  assign bank_address = walk_active ? walk_address : head_index;
+  assign fetch_hold = fetch_valid && !capture_load;
+  assign bank_address = walk_active ? walk_address : fetch_hold ? fetch_index : head_index;
   assign bank_write_data = walk_active ? '0 : head_cfg_word;
 
   for (genvar k = 0; k < 4; k++) begin : g_bank_control
     logic bank_target;
 
     assign bank_target = head_bank_access && head_cfg_target[1:0] == k;
-    assign bank_enable[k] = walk_active || (head_pop && (head_hit || bank_target));
-    assign bank_write[k] = walk_active || (bank_target && !head_cfg_read);
+    assign bank_enable[k] = walk_active || (head_pop && (head_hit || bank_target)) || (fetch_hold && fetch_reread[k]);
+    assign bank_write[k] = walk_active || (head_pop && bank_target && !head_cfg_read);
   end
 
   ahlen_sram_256x128 u_sid_bank0 (
@@ -162,6 +168,7 @@ module ahlen_encap (
     fetch_cfg_read <= head_cfg_read;
     fetch_cfg_local <= head_cfg_local;
     fetch_cfg_target <= head_cfg_target;
+    fetch_index <= head_index;
   end
 
   ahlen_clock_gate u_fetch_word_gate (
@@ -204,6 +211,11 @@ module ahlen_encap (
   assign fetch_config = fetch_kind == KIND_CONFIG;
   assign fetch_bank_read = fetch_cfg_local && !fetch_cfg_error && !fetch_cfg_target[2] && fetch_cfg_read;
   assign fetch_source_access = fetch_config && fetch_cfg_local && !fetch_cfg_error && fetch_cfg_target[2];
+
+  for (genvar k = 0; k < 4; k++) begin : g_fetch_reread
+    assign fetch_reread[k] = fetch_hit || (fetch_config && fetch_bank_read && fetch_cfg_target[1:0] == k);
+  end
+
   assign capture_word_next = fetch_hit ? bank_read_data[0]
                            : fetch_bank_read ? bank_read_data[fetch_cfg_target[1:0]]
                            : fetch_word;

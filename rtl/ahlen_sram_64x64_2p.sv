@@ -6,7 +6,7 @@ module ahlen_sram_64x64_2p (
   input  logic [63:0] write_data,
   input  logic        read,
   input  logic [5:0]  read_address,
-  output logic [63:0] read_data     // valid the cycle after a read, held until the next one
+  output logic [63:0] read_data     // valid the cycle after a read
 );
 
   fakeregfile_64x64 u_macro (
