@@ -75,9 +75,12 @@ asynchronous reset assertion that DR-7 first chose.
        leaves every word unknown, and no entry can be deleted.
      - high
      - Our own models of both macros, with overwrite semantics, serve RTL and
-       netlist simulation. Read data are captured only in the slot cycle.
+       netlist simulation. Their read data are unknown after a cycle without
+       a read, so every read's data are taken at the edge after it, and a
+       stage that waits reads its word again.
      - four-state run (lookup in the first slot after the walk), config
-       (overwrite that clears bits, then read-back)
+       (overwrite that clears bits, then read-back), every bench run
+       (read data unknown after a cycle without a read)
    * - DR-7
      - ``rst_n`` falls 300 ps before an edge while the synchronously reset
        ``s_axis_tready`` flop still holds 1, so a beat is taken as the logic

@@ -52,7 +52,10 @@ Each unit is one module in its own file under ``rtl/``. From west to east:
   address register (target 0x31, reset value 0), and makes the configuration
   accesses to both at this point of the pipeline.
 - ``ahlen_rotator`` removes the old headers, inserts the new ones and realigns
-  the body in two stages (coarse and fine) over a two-beat window.
+  the body in two stages (coarse and fine) over a window of up to three
+  beats: a slot, a spare and the delay FIFO's output register. The spare
+  takes the beat that arrives while an all-header first beat leaves, so a
+  last output beat that takes two input beats never leaves the window short.
 - ``ahlen_egress`` holds the port registers, whose hold select is the
   ``m_axis_tready`` pin, and a two-entry skid buffer. It sets TUSER bit 6 on
   the first beat of every packet.
@@ -122,7 +125,12 @@ clock to output, 50 ps setup and hold), which sign-off derates by 10%. Every
 timing figure below that rests on these views is an estimate. The kit's
 behavioural models are unfit (the 256x128 model ORs a write into the old word
 and the 64x64 model has the wrong ports), so RTL and netlist simulation use
-our own models with overwrite semantics.
+our own models with overwrite semantics. As in the kit's models, their read
+data are valid only in the cycle after a read. The VNI and bucket banks
+capture them at that edge. The delay FIFO's read stage and the SID fetch
+stage read their word again in every cycle that they wait, and the FIFO
+returns a word's credit only when it leaves the read stage, so that no write
+lands on a word still being read.
 
 Clocking, reset and test
 ------------------------

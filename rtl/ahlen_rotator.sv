@@ -32,58 +32,101 @@ module ahlen_rotator (
 );
 
   // WINDOW
-  // The older beat waits in the slot and the newer one is the delay FIFO's
-  // output register. An encapsulated output beat takes its first 64 - shift
-  // bytes from the older beat and the rest from the newer one. The first
-  // output beat of a packet that grows is all header and consumes nothing.
+  // The oldest beat waits in the slot, the next in the spare, and the newest
+  // is the delay FIFO's output register. An encapsulated output beat takes
+  // its first 64 - shift bytes from the slot and the rest from the next beat.
+  // The first output beat of a packet that grows is all header and consumes
+  // nothing, and the spare takes the beat that arrives meanwhile, so that the
+  // window is never short of a beat when a last output beat takes two.
   logic         slot_valid;
   logic [511:0] slot_data;
   logic [6:0]   slot_bytes;
   logic         slot_last;
+  logic         spare_valid;
+  logic [511:0] spare_data;
+  logic [6:0]   spare_bytes;
+  logic         spare_last;
+  logic         next_valid;
+  logic [511:0] next_data;
+  logic [6:0]   next_bytes;
+  logic         next_last;
   logic [1:0]   beat_count;        // output beats of the packet so far, up to 2
   logic         lead_beat;
   logic         join_beats;
   logic         window_ready;
   logic         fire;
-  logic         beat_short;
+  logic         next_short;
   logic         end_beat;
   logic         slot_used;
+  logic         next_used;
   logic         beat_used;
+  logic         slot_keep;
+  logic         spare_keep;
   logic         move;
+  logic         slot_load;
+  logic         spare_load;
   logic         slot_clk;
+  logic         spare_clk;
+
+  assign next_valid = spare_valid || beat_valid;
+  assign next_data = spare_valid ? spare_data : beat_data;
+  assign next_bytes = spare_valid ? spare_bytes : beat_bytes;
+  assign next_last = spare_valid ? spare_last : beat_last;
 
   assign lead_beat = context_hit && context_lead && beat_count == 2'd0;
   assign join_beats = context_hit && !lead_beat;
-  assign window_ready = join_beats ? slot_valid && (slot_last || beat_valid) : slot_valid || beat_valid;
+  assign window_ready = join_beats ? slot_valid && (slot_last || next_valid) : slot_valid || beat_valid;
   assign fire = advance && context_valid && window_ready;
-  assign beat_short = beat_bytes <= {1'b0, context_shift};
-  assign end_beat = join_beats ? slot_last || (beat_last && beat_short)
+  assign next_short = next_bytes <= {1'b0, context_shift};
+  assign end_beat = join_beats ? slot_last || (next_last && next_short)
                   : !context_hit && (slot_valid ? slot_last : beat_last);
   assign slot_used = fire && (join_beats || (!context_hit && slot_valid));
-  assign beat_used = fire && (join_beats ? !slot_last && beat_last && beat_short : !context_hit && !slot_valid);
-  assign move = beat_valid && !beat_used && (!slot_valid || slot_used);
+  assign next_used = fire && join_beats && !slot_last && next_last && next_short;
+  assign beat_used = (next_used && !spare_valid) || (fire && !context_hit && !slot_valid);
+
+  // The spare is only full behind a full slot.
+  assign slot_keep = slot_valid && !slot_used;
+  assign spare_keep = spare_valid && !next_used;
+  assign move = beat_valid && !beat_used && !(slot_keep && spare_keep);
+  assign slot_load = !slot_keep && (spare_keep || move);
+  assign spare_load = move && (slot_keep || spare_keep);
   assign beat_take = beat_used || move;
   assign context_done = fire && end_beat;
 
   ahlen_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (move),
+    .enable      (slot_load),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );
 
   always_ff @(posedge slot_clk) begin
-    slot_data <= beat_data;
-    slot_bytes <= beat_bytes;
-    slot_last <= beat_last;
+    slot_data <= spare_keep ? spare_data : beat_data;
+    slot_bytes <= spare_keep ? spare_bytes : beat_bytes;
+    slot_last <= spare_keep ? spare_last : beat_last;
+  end
+
+  ahlen_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= beat_data;
+    spare_bytes <= beat_bytes;
+    spare_last <= beat_last;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid <= 1'b0;
+      spare_valid <= 1'b0;
       beat_count <= 2'd0;
     end else begin
-      slot_valid <= move || (slot_valid && !slot_used);
+      slot_valid <= slot_keep || spare_keep || move;
+      spare_valid <= (slot_keep && spare_keep) || spare_load;
       if (fire) begin
         beat_count <= end_beat ? 2'd0 : beat_count + {1'b0, !beat_count[1]};
       end
@@ -97,7 +140,7 @@ module ahlen_rotator (
 
   assign shift_bytes = {1'b0, context_shift};
   assign join_bytes = slot_last ? slot_bytes - shift_bytes
-                    : beat_last && beat_short ? 7'd64 - shift_bytes + beat_bytes
+                    : next_last && next_short ? 7'd64 - shift_bytes + next_bytes
                     : 7'd64;
   assign bytes_next = join_beats ? join_bytes
                     : context_hit ? 7'd64
@@ -112,7 +155,7 @@ module ahlen_rotator (
   assign older_select = join_beats ? shift_mask | {64{slot_last}} : {64{slot_valid}};
 
   for (genvar j = 0; j < 64; j++) begin : g_splice
-    assign spliced[8*j +: 8] = older_select[j] ? slot_data[8*j +: 8] : beat_data[8*j +: 8];
+    assign spliced[8*j +: 8] = older_select[j] ? slot_data[8*j +: 8] : next_data[8*j +: 8];
   end
 
   // COARSE ROTATION
