@@ -87,7 +87,8 @@ asynchronous reset assertion that DR-7 first chose.
        resets. After a reset in mid-packet the tail looks like a new packet,
        and a tenant payload with 0x88B5 at byte 12 becomes a table write.
      - high
-     - No beat is accepted or offered in reset (final scheme in R2-2). After
+     - The handshake outputs clear at a clock edge, and a beat taken at that
+       edge is dropped with the packets inside (final scheme in R2-2). After
        reset the ingress drops beats until one carries the first-beat marker.
        A configuration packet needs the control marker in TUSER.
      - reset (each cycle phase with the upstream continuing, an access in the

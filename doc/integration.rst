@@ -255,21 +255,19 @@ Reset
 ``rst_n`` is active low and asynchronous to ``clk``, and may change at any
 time. It acts on nothing directly. ``ahlen_reset_sync`` samples it in two
 plain flops, which are kept out of the scan chains, and synchronizes both
-the assertion and the release. The block enters reset 2 or 3 edges after
-``rst_n`` falls and leaves it 2 or 3 edges after it rises. Up to that point
-the ports run as before.
+the assertion and the release. ``s_axis_tready`` and ``m_axis_tvalid`` are
+plain flop outputs. The edges at which they fall and rise, what happens to
+the packets inside, and the upstream's rule for ingress TUSER bit 0, by
+which the ingress finds the next packet after a reset, are given in the
+interface specification (sections Reset and Ingress TUSER).
 
 The minimum pulse is 3 cycles of ``clk``, with the clock running (the
 interface specification, section Reset). It follows from the synchronizer. Of
 the three edges inside such a pulse, the first and the last may fall in the
 first flop's setup or hold window, which still leaves one clean low sample.
 
-In reset and through the 256-cycle table walk that follows it,
-``s_axis_tready`` and ``m_axis_tvalid`` are 0, and both are plain flop
-outputs. After reset the ingress drops beats until one has TUSER bit 0 set.
-A packet cut on egress ends without TLAST, and the next packet's first beat
-carries egress TUSER bit 6. The pass-through bus is not reset and keeps
-running. With ``test_mode`` at 1 the reset comes straight from the pin.
+The pass-through bus is not reset and keeps running. With ``test_mode`` at 1
+the reset comes straight from the pin.
 
 Scan and test
 -------------

@@ -157,11 +157,9 @@ Ingress TUSER
      - carried
      - carried unchanged to the egress TUSER of the packet
 
-TUSER is read on the first beat of each packet only. The first beat of a
-packet is the beat after a TLAST, or the first beat with ``first`` set after
-reset. ``first`` is needed only after reset: in ordinary traffic the beat
-after a TLAST starts a packet whether ``first`` is set or not, and ``first``
-on a beat inside a packet is ignored.
+TUSER is read on the first beat of each packet only. The upstream sets
+``first`` on the first beat of every packet and on no other beat, because a
+reset of the slice alone is not visible to it.
 
 Egress TUSER
 ~~~~~~~~~~~~
@@ -488,11 +486,17 @@ with two or three SIDs gives three beats) holds the ingress back, and the
 rate is then set by the egress beats. A stream of one-beat packets runs at
 one packet every cycle.
 
+With ``m_axis_tready`` high, ``m_axis_tvalid`` is low only before a packet's
+first output beat is due or while its next output beat waits for input bytes.
+After ``m_axis_tready`` has been low, the egress may stay idle for one cycle
+as it resumes.
+
 Latency
 -------
 
-With no packet ahead and ``m_axis_tready`` high, the first output beat of a
-packet transfers on the 14th rising edge after the edge that accepted its
+With no other packet inside the slice, ``m_axis_tready`` high and the first
+two beats of a packet accepted on consecutive edges, the first output beat of
+the packet transfers on the 14th rising edge after the edge that accepted its
 first input beat. The limit is 15.
 
 Speed grades
@@ -571,19 +575,21 @@ Reset
 -----
 
 ``rst_n`` is synchronized to ``clk`` on both its edges. It must stay low for
-at least 3 cycles of ``clk``, with the clock running. The slice enters reset 2
-or 3 edges after ``rst_n`` falls and leaves it 2 or 3 edges after ``rst_n``
-rises.
+at least 3 cycles of ``clk``, with the clock running. ``s_axis_tready`` and
+``m_axis_tvalid`` fall at the 3rd rising edge after ``rst_n`` falls (the 4th
+when the first sample misses). A transfer at that edge still completes.
 
-In reset, and until the table walk has ended:
+From that edge until the table walk has ended:
 
 - ``s_axis_tready`` and ``m_axis_tvalid`` are 0;
 - every packet inside the slice, whole or partial, is dropped;
 - the class registers and the source address return to their reset values.
 
 After reset the slice writes 0 to every word of every table, one address of
-all fourteen banks on each cycle, in 256 cycles. ``s_axis_tready`` then rises.
-The first packet accepted in the first cycle after that sees empty tables.
+all fourteen banks on each cycle, in 256 cycles. ``s_axis_tready`` rises at
+the 259th rising edge after ``rst_n`` rises (the 260th when the first sample
+misses). A packet whose first beat transfers at the next edge sees empty
+tables.
 After reset the ingress takes beats as they come and drops them until a beat
 with ``first`` set, so the tail of a packet that was cut by the reset is never
 taken as a new packet. A packet that was leaving on egress when the reset

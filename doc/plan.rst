@@ -153,7 +153,8 @@ of ``s_axis_tready`` or ``m_axis_tvalid`` close to an edge breaks the
 neighbour's setup, and the neighbour's flops can then disagree on whether a
 beat was transferred while it keeps running. The same fall on a clock gate
 enable could clip a clock pulse. Both handshake outputs are therefore plain
-flop outputs, 0 in reset and through the table walk. All other flops use the
+flop outputs, which clear at the first edge after the synchronized reset
+rises and stay 0 through the table walk. All other flops use the
 reset synchronously, which also suits ASAP7's scan flops, none of which has an
 asynchronous reset. Data registers are not reset. ``test_mode`` bypasses the
 synchronizer so that scan controls the reset.
