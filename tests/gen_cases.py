@@ -526,6 +526,61 @@ def case_workload():
         intent = driver.expect(spec.vni, family, spec.key)
         assert intent.kind == "encapsulated"
         driver.send(spec, 128, intent)
+
+    # The traffic below follows the packets that the throughput window
+    # measures and leaves the window as it was. No packet leaves with more
+    # beats than it came with, so every packet keeps the latency of one with
+    # nothing ahead, and the bench holds each to its limit.
+    lists = {1: 16, 2: 17, 3: 18}
+    tail_vni = 0x002000
+    install_lists(driver, lists.values(), lambda index: index - 15)
+    driver.map_vni(tail_vni, 9)
+    for count, index in lists.items():
+        driver.add_route(9, 1, (ipv6("2001:db8:a00::") | count << 80) >> 64, 48, index)
+
+    def hit(count, length):
+        grown = length - 64 + (54, 94, 110)[count - 1]
+        assert -(-grown // 64) <= -(-length // 64)
+        spec = Frame(tail_vni, 1, ipv6("2001:db8:a00::") | count << 80 | rng.randrange(1 << 80))
+        intent = driver.expect(spec.vni, 1, spec.key)
+        assert intent.sid == lists[count]
+        driver.send(spec, length, intent)
+
+    def other(choice):
+        if choice == 0:
+            driver.send(Frame(tail_vni, 1, ipv6("2001:db8:bad::") | rng.randrange(1 << 64)), 128,
+                        Intent("miss"))
+        elif choice == 1:
+            stream.add(rng.randbytes(rng.randrange(1, 65)), Intent("not_vxlan"))
+        else:
+            driver.read(SID_BANK + 3, lists[1])
+
+    # two-SID hits of 150 bytes, whose 22-byte last beat joins the beat before
+    for _ in range(300):
+        hit(2, 150)
+        hit(1, 128)
+
+    # every length whose last input beat falls into the last output beat
+    # with bytes of the beat before, ahead of a one-SID hit. A one-SID hit of
+    # such a length leaves a beat shorter than it came, so a cycle lost behind
+    # it shows only while the egress is behind.
+    for count, reach in ((1, 10), (2, 34), (3, 18)):
+        for tail in range(1, reach + 1):
+            hit(count, 128 + tail)
+            hit(1, 128)
+
+    # three-, two- and one-SID hits in turn, no input growing on the way out
+    for _ in range(100):
+        hit(3, 129)
+        hit(2, 129)
+        hit(1, 128)
+
+    # misses, other traffic and configuration reads between the hits
+    for number in range(24):
+        hit(1 + number % 3, 128 + 1 + number % 10)
+        for choice in range(number % 3 + 1):
+            other((number + choice) % 3)
+        hit(1, 128)
     return stream
 
 
