@@ -1,6 +1,5 @@
-diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-24 05:10:15.000000000 +0000
-+++ b/design.json	2026-12-24 14:40:01.531206852 +0000
+--- a/design.json
++++ b/design.json
 @@ -29,7 +29,7 @@
      "inc": [],
      "data": ["tests/cases"],
@@ -10,9 +9,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/interface.rst",
    "model": "model/ahlen_model.py",
-diff -ruN a/model/ahlen_model.py b/model/ahlen_model.py
---- a/model/ahlen_model.py	2026-12-24 04:50:26.000000000 +0000
-+++ b/model/ahlen_model.py	2026-12-24 14:38:58.331504885 +0000
+--- a/model/ahlen_model.py
++++ b/model/ahlen_model.py
 @@ -226,6 +226,7 @@
              for c in range(self.num_classes)
          ]
@@ -70,9 +68,8 @@ diff -ruN a/model/ahlen_model.py b/model/ahlen_model.py
                  out = build_header(self.tables, parsed, match.sid_index) + data[parsed.header_length:]
  
          egress_user = RESULT_FLAGS[result.kind] | EGRESS_FIRST | (user & 0xFF00)
-diff -ruN a/tb/ahlen_gw_tb.sv b/tb/ahlen_gw_tb.sv
---- a/tb/ahlen_gw_tb.sv	2026-12-24 04:50:55.000000000 +0000
-+++ b/tb/ahlen_gw_tb.sv	2026-12-24 14:38:58.332256966 +0000
+--- a/tb/ahlen_gw_tb.sv
++++ b/tb/ahlen_gw_tb.sv
 @@ -16,6 +16,7 @@
    localparam int  DRAIN_CYCLES   = 400;
    localparam int  HOLD_LOW_START = 300;
@@ -164,9 +161,8 @@ diff -ruN a/tb/ahlen_gw_tb.sv b/tb/ahlen_gw_tb.sv
      reset_number         = 0;
      reset_fall_cycle     = 0;
      reset_rise_cycle     = 0;
-diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
---- a/tests/gen_cases.py	2026-12-24 05:10:00.000000000 +0000
-+++ b/tests/gen_cases.py	2026-12-24 14:40:01.534376427 +0000
+--- a/tests/gen_cases.py
++++ b/tests/gen_cases.py
 @@ -1,7 +1,7 @@
  import argparse
  import random
@@ -297,7 +293,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
          self.stream.add(frame, intent, **options)
  
  
-@@ -1106,7 +1122,10 @@
+@@ -1161,7 +1177,10 @@
      for index in (4, 5, 255):
          driver.refuse(WRITE, CLASS_REGISTER, index, 0x0101)
          driver.refuse(READ, CLASS_REGISTER, index)
@@ -309,7 +305,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
          driver.refuse(WRITE, SOURCE_REGISTER, index, rng.randrange(1 << 128))
          driver.refuse(READ, SOURCE_REGISTER, index)
      driver.read(SOURCE_REGISTER, 0)
-@@ -1232,6 +1251,150 @@
+@@ -1287,6 +1306,150 @@
      return stream
  
  
@@ -460,7 +456,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
  def case_growth():
      stream = Stream(909)
      driver = Driver(stream)
-@@ -1440,6 +1603,7 @@
+@@ -1495,6 +1658,7 @@
      "malformed": case_malformed,
      "growth": case_growth,
      "adjacent": case_adjacent,
@@ -468,7 +464,7 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
  }
  
  
-@@ -1459,6 +1623,8 @@
+@@ -1514,6 +1678,8 @@
              problems.append(f"beat {start}: SID list {result.sid_index}, intended {intent.sid}")
          elif intent.word is not None and result.word != intent.word:
              problems.append(f"beat {start}: read {result.word:#x}, intended {intent.word:#x}")
@@ -477,9 +473,8 @@ diff -ruN a/tests/gen_cases.py b/tests/gen_cases.py
      if len(found) != len(stream.intents):
          problems.append(f"{len(found)} results for {len(stream.intents)} packets")
      if problems:
-diff -ruN a/tests/test_model.py b/tests/test_model.py
---- a/tests/test_model.py	2026-12-24 04:50:26.000000000 +0000
-+++ b/tests/test_model.py	2026-12-24 14:38:58.334171026 +0000
+--- a/tests/test_model.py
++++ b/tests/test_model.py
 @@ -170,7 +170,7 @@
      stream = config(0x02, 0x30, 2, 0) + config(0x01, 0x30, 1, 0xFFFF << 112 | 0xC4A8)
      stream += config(0x02, 0x30, 1, 0)

@@ -1,6 +1,5 @@
-diff -ru a/rtl/ahlen_config.sv b/rtl/ahlen_config.sv
---- a/rtl/ahlen_config.sv	2026-12-23 18:23:30.083290349 +0000
-+++ b/rtl/ahlen_config.sv	2026-12-23 18:21:48.228647020 +0000
+--- a/rtl/ahlen_config.sv
++++ b/rtl/ahlen_config.sv
 @@ -188,6 +188,8 @@
        write_word <= 128'd0;
      end else if (access_class && parse_cfg_read) begin
@@ -10,10 +9,9 @@ diff -ru a/rtl/ahlen_config.sv b/rtl/ahlen_config.sv
      end else begin
        write_word <= parse_cfg_word;
      end
-diff -ru a/rtl/ahlen_encap.sv b/rtl/ahlen_encap.sv
---- a/rtl/ahlen_encap.sv	2026-12-23 18:23:30.083471118 +0000
-+++ b/rtl/ahlen_encap.sv	2026-12-23 18:23:30.046664776 +0000
-@@ -191,6 +191,7 @@
+--- a/rtl/ahlen_encap.sv
++++ b/rtl/ahlen_encap.sv
+@@ -198,6 +198,7 @@
    logic         capture_cfg_error;
    logic         capture_cfg_read;
    logic         capture_source_access;
@@ -21,7 +19,7 @@ diff -ru a/rtl/ahlen_encap.sv b/rtl/ahlen_encap.sv
    logic [127:0] capture_sid0;
    logic [127:0] capture_sid1;
    logic [127:0] capture_sid2;
-@@ -223,7 +224,15 @@
+@@ -235,7 +236,15 @@
      capture_carried <= fetch_carried;
      capture_cfg_error <= fetch_cfg_error;
      capture_cfg_read <= fetch_cfg_read;
@@ -38,7 +36,7 @@ diff -ru a/rtl/ahlen_encap.sv b/rtl/ahlen_encap.sv
    end
  
    ahlen_clock_gate u_capture_word_gate (
-@@ -283,6 +292,23 @@
+@@ -295,6 +304,23 @@
      end
    end
  
@@ -62,7 +60,7 @@ diff -ru a/rtl/ahlen_encap.sv b/rtl/ahlen_encap.sv
    // HEADER FIELDS
    logic        two_sids;
    logic        three_sids;
-@@ -339,6 +365,7 @@
+@@ -351,6 +377,7 @@
    // lays it over the body between its coarse and fine stages.
    logic         fine_six;
    logic [127:0] read_word;
@@ -70,7 +68,7 @@ diff -ru a/rtl/ahlen_encap.sv b/rtl/ahlen_encap.sv
    logic [511:0] header0_next;
    logic [399:0] header1_next;
  
-@@ -347,11 +374,11 @@
+@@ -359,11 +386,11 @@
  
    always_comb begin
      for (int p = 0; p < 64; p++) begin
@@ -84,7 +82,7 @@ diff -ru a/rtl/ahlen_encap.sv b/rtl/ahlen_encap.sv
        end
      end
      for (int p = 2; p < 6; p++) begin
-@@ -365,6 +392,24 @@
+@@ -377,6 +404,24 @@
      end
    end
  
@@ -109,9 +107,8 @@ diff -ru a/rtl/ahlen_encap.sv b/rtl/ahlen_encap.sv
    // PACKET CONTEXT
    logic [5:0]  fine_shift;
    logic [5:0]  hit_shift;
-diff -ru a/rtl/ahlen_parser.sv b/rtl/ahlen_parser.sv
---- a/rtl/ahlen_parser.sv	2026-12-23 18:23:30.083725056 +0000
-+++ b/rtl/ahlen_parser.sv	2026-12-23 18:21:48.229421100 +0000
+--- a/rtl/ahlen_parser.sv
++++ b/rtl/ahlen_parser.sv
 @@ -94,7 +94,7 @@
      if ((target == 8'h30) && (32'(index) < NUM_CLASSES)) begin
        target_ok = 1'b1;
@@ -121,9 +118,8 @@ diff -ru a/rtl/ahlen_parser.sv b/rtl/ahlen_parser.sv
        target_ok = 1'b1;
      end
    end
-diff -ru a/rtl/ahlen_resolver.sv b/rtl/ahlen_resolver.sv
---- a/rtl/ahlen_resolver.sv	2026-12-23 18:23:30.083893809 +0000
-+++ b/rtl/ahlen_resolver.sv	2026-12-23 18:21:48.229721102 +0000
+--- a/rtl/ahlen_resolver.sv
++++ b/rtl/ahlen_resolver.sv
 @@ -154,13 +154,14 @@
      .gated_clk   (stage4_clk)
    );

@@ -1,7 +1,6 @@
-diff -ru sa/doc/interface.rst sb/doc/interface.rst
---- a/doc/interface.rst	2026-12-23 18:34:35.532596530 +0000
-+++ b/doc/interface.rst	2026-12-23 18:34:35.772216390 +0000
-@@ -311,9 +311,9 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -309,9 +309,9 @@
       - 0x30
       - NUM_CLASSES, one per class
       - 128 bits
@@ -13,7 +12,7 @@ diff -ru sa/doc/interface.rst sb/doc/interface.rst
       - 128 bits
  
  NUM_CLASSES is 4 in this revision. Table words are zero after reset.
-@@ -394,8 +394,13 @@
+@@ -392,8 +392,13 @@
  A hash length above 32 for IPv4 or 64 for IPv6 acts as 32 or 64. Read-back
  returns the 7-bit values as written.
  
@@ -29,7 +28,7 @@ diff -ru sa/doc/interface.rst sb/doc/interface.rst
  
  Hashes
  ~~~~~~
-@@ -458,7 +463,7 @@
+@@ -456,7 +461,7 @@
     * - IPv6
       - 40
       - version 6, traffic class 0, flow label 0, payload length, next
@@ -38,7 +37,7 @@ diff -ru sa/doc/interface.rst sb/doc/interface.rst
     * - SRH, for n of 2 or 3
       - 8 + 16n
       - next header, header extension length 2n, routing type 4, segments
-@@ -515,7 +520,7 @@
+@@ -530,7 +535,7 @@
     * - 15
       - target code (see Tables)
     * - 16
@@ -47,7 +46,7 @@ diff -ru sa/doc/interface.rst sb/doc/interface.rst
     * - 17
       - reserved, ignored
     * - 18 to 33
-@@ -537,7 +542,7 @@
+@@ -552,7 +557,7 @@
  ``config_response`` and ``config_error``, when the opcode is neither 0x01 nor
  0x02, the target code is not in the table above, the prefix bank number is
  2 x NUM_CLASSES or more, the class number is NUM_CLASSES or more, or the
@@ -56,7 +55,7 @@ diff -ru sa/doc/interface.rst sb/doc/interface.rst
  
  Order
  ~~~~~
-@@ -547,7 +552,7 @@
+@@ -562,7 +567,7 @@
  
  - A packet behind a write sees the write, and a packet ahead of it does not.
    This holds for the VNI map and prefix banks, the class registers, the SID
@@ -65,7 +64,7 @@ diff -ru sa/doc/interface.rst sb/doc/interface.rst
  - A read returns the value after every earlier write and before every later
    one, also when the packets are back to back.
  - A class register write changes the hash of every later packet at once.
-@@ -568,7 +573,8 @@
+@@ -583,7 +588,8 @@
  
  - ``s_axis_tready`` and ``m_axis_tvalid`` are 0;
  - every packet inside the slice, whole or partial, is dropped;
@@ -74,4 +73,4 @@ diff -ru sa/doc/interface.rst sb/doc/interface.rst
 +  their reset values.
  
  After reset the slice writes 0 to every word of every table, one address of
- all fourteen banks on each cycle, in 256 cycles. ``s_axis_tready`` then rises.
+ all fourteen banks on each cycle, in 256 cycles. ``s_axis_tready`` rises at
