@@ -475,39 +475,43 @@ estimate_parasitics -placement
 # MACRO CLOCKS AFTER REPAIR
 # Repair sizes registers, whose clock pins then load the leaves anew and can
 # move the mean arrival by several ps. A macro that this leaves outside its
-# window is trimmed again against the mean of every register.
-set repaired_mean [mean_arrival [register_clock_pins] $fast_corner]
+# window is trimmed again against the mean of every register. Rebuilt chains
+# load the taps again and move the mean by a few ps more, so the mean is
+# measured again and the check repeated, up to three rounds.
 proc repaired_advance {iterms} {
   return [expr {$::repaired_mean - [clock_arrival [sta_pin [lindex $iterms 0]] $::fast_corner]}]
 }
-# Such a macro gets its chain built anew from the candidates, and trimmed.
-set retrimmed 0
-dict for {inst iterms} $macro_clock_pins {
-  set advance [repaired_advance $iterms]
-  if {$advance >= $advance_low && $advance <= $advance_high} {
-    continue
+for {set round 0} {$round < 3} {incr round} {
+  set repaired_mean [mean_arrival [register_clock_pins] $fast_corner]
+  set retrimmed 0
+  dict for {inst iterms} $macro_clock_pins {
+    set advance [repaired_advance $iterms]
+    if {$advance >= $advance_low && $advance <= $advance_high} {
+      continue
+    }
+    set chain [dict get $chains $inst]
+    unset_dont_touch [get_cells [lmap driver $chain {$driver getName}]]
+    dict incr tap_users [[signal_iterm [lindex $chain 0] input] getNet] -1
+    remove_chain $iterms $chain
+    estimate_parasitics -placement
+    lassign [pin_center $iterms] x y
+    lassign [best_candidate $inst $iterms $x $y [expr {$repaired_mean - $advance_wanted}] repaired_advance] best best_miss
+    lassign $best tap stages
+    set chain [build_chain $iterms $tap $stages $x $y]
+    dict set chains $inst $chain
+    dict incr tap_users $tap
+    estimate_parasitics -placement
+    if {$best_miss > $advance_tolerance} {
+      trim_chain $iterms $chain $best_miss repaired_advance
+    }
+    set_dont_touch [get_cells [lmap driver $chain {$driver getName}]]
+    puts [format "after repair %d %-36s %6.1f ps early, now %6.1f on %s" $round [$inst getName] $advance \
+      [repaired_advance $iterms] [$tap getName]]
+    incr retrimmed
   }
-  set chain [dict get $chains $inst]
-  unset_dont_touch [get_cells [lmap driver $chain {$driver getName}]]
-  dict incr tap_users [[signal_iterm [lindex $chain 0] input] getNet] -1
-  remove_chain $iterms $chain
-  estimate_parasitics -placement
-  lassign [pin_center $iterms] x y
-  lassign [best_candidate $inst $iterms $x $y [expr {$repaired_mean - $advance_wanted}] repaired_advance] best best_miss
-  lassign $best tap stages
-  set chain [build_chain $iterms $tap $stages $x $y]
-  dict set chains $inst $chain
-  dict incr tap_users $tap
-  estimate_parasitics -placement
-  if {$best_miss > $advance_tolerance} {
-    trim_chain $iterms $chain $best_miss repaired_advance
+  if {$retrimmed == 0} {
+    break
   }
-  set_dont_touch [get_cells [lmap driver $chain {$driver getName}]]
-  puts [format "after repair %-36s %6.1f ps early, now %6.1f on %s" [$inst getName] $advance [repaired_advance $iterms] \
-    [$tap getName]]
-  incr retrimmed
-}
-if {$retrimmed > 0} {
   detailed_placement
   estimate_parasitics -placement
 }
