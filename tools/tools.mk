@@ -15,8 +15,9 @@ LAYOUT_THREADS := 4
 PNR_RUN = laypnr -threads $(LAYOUT_THREADS) -exit
 
 # The tree builder trades skew for timing unless it is bounded, which moved
-# port registers and macro clocks out of their windows.
-CTS_ARGS = -max_skew 30
+# port registers and macro clocks out of their windows. Routing adds about
+# 10 ps to the spread that the builder estimates, so it aims at 20.
+CTS_ARGS = -max_skew 20
 
 # The ECO mends only what its budgets break: its routed repair moves no
 # placed cell and pads only endpoints that miss hold.
