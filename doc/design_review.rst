@@ -345,13 +345,14 @@ asynchronous reset assertion that DR-7 first chose.
      - The grade first put the stacks' M6 pads on the M6 tracks, which broke
        V7.M7.EN.1 at the stacks (R6-6). It now holds back no M4 and keeps
        the grid with M9 at 2.98 um, which moves every stack column; its
-       global route has no overflow, and the band's fullest column uses 95%
-       of its horizontal tracks against the base's 97% (doc/plan.rst,
-       "Routing at the read-back"). The trial routes were not repeated, and
-       the margin stays a listed weakness. The base keeps its settings and
-       its layout.
-     - ``make grade-global-route``, 0 overflow; sign-off ``drc`` of the
-       grade
+       global route has no overflow. With the RTL mends the base overflowed
+       by 3 tracks on its old grid and now takes the grade's grid and
+       settings; the band's fullest column uses 96% of its horizontal tracks
+       in the base and 95% in the grade (doc/plan.rst, "Routing at the
+       read-back"). The trial routes were not repeated, and the margin stays
+       a listed weakness.
+     - ``make global-route`` and ``make grade-global-route``, 0 overflow
+       after repair; sign-off ``drc`` of both
    * - R5-3
      - The base's tree gives the registers 415 ps of insertion at SS and the
        clock gates about 150 ps less, so gate enables lose that much of the

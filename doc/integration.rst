@@ -306,10 +306,10 @@ macros join those M9 straps sideways.
 layer                  width        pitch/net    placement
 =====================  ===========  ===========  ==========================================
 M1, M2 followpins      0.018 um     every row    on the cell rows
-M8, horizontal         0.136 um     0.54 um      midway between two rails
-M8 over the banks      0.096 um     0.768 um     midway between two of the banks' stripes
-M8 over the FIFOs      0.096 um     1.536 um     midway between two of the macros' stripes
-M9, vertical (pins)    0.99 um      3.24 um      first at 0.54 um, nets alternate
+M8, horizontal         0.15 um      0.54 um      midway between two rails
+M8 over the banks      0.2 um       0.768 um     midway between two of the banks' stripes
+M8 over the FIFOs      0.48 um      1.536 um     midway between two of the macros' stripes
+M9, vertical (pins)    0.99 um      2.98 um      first at 0.54 um, nets alternate
 =====================  ===========  ===========  ==========================================
 
 IR drop is judged on these assumptions:

@@ -212,6 +212,11 @@ the outline, and ``make check-floorplan`` fails when the floorplan or the
 placed layout differs from them by more than one database unit. The
 specification's die-area goal holds the die to 54,900 to 54,930 um2.
 
+The mends of the delay FIFO's read stage, the SID fetch and the rotator
+window came after the freeze and add about 800 cells, so the frozen outline
+now starts at 52.56% (base) and 52.60% (1.2 GHz grade). The floorplan check
+admits 51.5% to 53.5% for that reason.
+
 .. code-block:: text
 
     north   pt_in (middle half)                              clk rst scan
@@ -386,32 +391,32 @@ Power grid and IR drop
 ----------------------
 
 Standard cells take power from M1 and M2 followpins. Above them the grid has
-vertical straps on M9, 0.99 um wide at a 3.24 um pitch per net, so that the
-two nets alternate every 1.62 um, and horizontal straps on M8 (0.136 um at
-0.54 um), each midway between two rails. A strap under 1 um wide needs 0.5 um
-of space on M9, and one of 1 um or more needs 1 um, so 0.99 um is the widest
-strap at this pitch. M8 cannot carry wide straps here, because a strap over a
-rail of the other net would cut that rail's stacks; 0.136 um leaves 0.04 um to
-the stacks' pads. Stacked vias of one column join M9 to M2 wherever a strap
+vertical straps on M9, 0.99 um wide at a 2.98 um pitch per net, so that the
+two nets alternate every 1.49 um and five or six straps of a net lie under a
+bump's pad, and horizontal straps on M8 (0.15 um at 0.54 um), each midway
+between two rails. A strap under 1 um wide needs 0.5 um of space on M9, and
+one of 1 um or more needs 1 um, so 0.99 um is the widest strap. M8 cannot
+carry wide straps here, because a strap over a rail of the other net would
+cut that rail's stacks; 0.15 um is the widest that keeps its spacing to the
+stacks' pads. Stacked vias of one column join M9 to M2 wherever a strap
 crosses a rail of its net, and the macros' M4 supply stripes to M9 over each
 macro. The first strap lies 0.54 um from the core's edge. M3 to M7 carry no
 straps, only the stacks.
 
 Over the macros the core grid stops, and each macro has a grid of its own:
 
-- 256x128 banks: M8 straps of 0.096 um at the banks' stripe pitch (0.768 um
+- 256x128 banks: M8 straps of 0.2 um at the banks' stripe pitch (0.768 um
   per net), each midway between two stripes, join every M9 strap that crosses
-  a bank. Stacks of two columns.
-- 64x64 FIFO macros: M8 straps of 0.096 um at 1.536 um per net, midway
+  a bank. Stacks of six columns, built with the kit's VIA56 for the V5 cut.
+- 64x64 FIFO macros: M8 straps of 0.48 um at 1.536 um per net, midway
   between the macros' stripes, join the M9 straps that cross a macro, and
   stacks of four columns join the stripes to them. The grid's halo is 0.2 um:
   at the placement halo of 1 um, a strap that lay in a neighbour's halo got no
   stacks. Six columns would drop less but blocked M5 at the macros' pin edges
   in global routing.
 
-Each FIFO macro is 8.17 um wide between its supply stripes' ends, so it meets
-five straps with stacks, three of one net and two of the other. The 0.54 um
-phase gives the eight macros 21 of each net; at 1.08 um VDD had 17.
+This is trial 4 of the grade's grid trials below, which the base took with
+the RTL mends (section "Routing at the read-back").
 
 The block is fed straight from the chip's bumps, so the whole 3% static drop
 per rail is its own. That is 21 mV at 0.70 V and 18.9 mV at 0.63 V.
@@ -486,7 +491,7 @@ and 6.3 ohm per cut on V4 and V5, V6 and V7, and V8. A 0.99 um M9 strap has
   trials with sign-off's resistances (phase 1.08 um), taking M9, M8 or the
   vias to zero resistance in turn lowered the worst macro from 3.3% to 1.6%,
   2.1% and 2.2% (runs/2026-12-23_ir_dense_grid.rst).
-- Standard cells: a stack feeds 1.62 um of rail each side. Where a row ends
+- Standard cells: a stack feeds 1.49 um of rail each side. Where a row ends
   next to a macro's halo, the nearest strap of a net can lie over the halo,
   and the rail then runs up to 2.7 um to the first strap that reaches it.
   The rail (j = 1 uA per um, r = 28 ohm per um for M1 and M2 in parallel)
@@ -761,7 +766,7 @@ Sign-off's IR analysis of the base's routed layout under the grade's
 configuration (clock, activity and macro power at 1.2 GHz) drops 3.17% on VDD
 at ``u_fifo_bank6`` and 3.32% on VSS at ``prefix_bank[0]``, against 2.65% and
 2.78% at 1.0 GHz: every supply current grows by about a fifth. The grade's
-first routed layout, on the base's grid with the stack change below, drops
+first routed layout, on the first grid with the stack change below, drops
 3.18% and 3.31%.
 
 - ``prefix_bank[0]`` lies at the west end of the table row, 30 um west of
@@ -778,12 +783,12 @@ placement with feed points generated from its own straps, and judged by
 sign-off's ``ir`` check:
 
 =====  ==========================================================  ======  ======
-trial  change against the base's grid                               VDD     VSS
+trial  change against the first grid                                VDD     VSS
 =====  ==========================================================  ======  ======
 1      M8 over the banks 0.2 um, over the FIFOs 0.48 um, fixed      2.73%   3.11%
        V5 cuts in the macro stacks, four stack columns over the
        banks, M9 pitch 2.98 um (5 or 6 straps under a pad)
-2      as 1 with the M9 pitch of the base                           2.78%   3.09%
+2      as 1 with the first grid's M9 pitch (3.24 um)                2.78%   3.09%
 3      as 1 with six stack columns over the banks                   2.74%   3.04%
 4      as 3 with the core's M8 straps at 0.15 um                    2.67%   2.95%
 5      as 4 with eight stack columns over the banks                 2.67%   2.90%
@@ -808,8 +813,9 @@ would miss. The M9 offset only chooses which bump column gets a sixth strap,
 and trial 6 moved the worst drop to the FIFO macros. Wider M8 over the banks
 (0.22 um and up) cut the banks off.
 
-The grade takes trial 4. At fixed placement it keeps 0.3 mV on VSS, so its
-routed layout is judged by sign-off's ``ir`` again. The bump array, which the
+The grade takes trial 4, and so does the base since the RTL mends. At fixed
+placement the grade keeps 0.3 mV on VSS, so its routed layout is judged by
+sign-off's ``ir`` again. The bump array, which the
 grade keeps, has no VSS bump within 30 um of the west end of the table row,
 and a VSS feed there is the change that would give the grid real margin.
 
@@ -817,11 +823,11 @@ Routing at the read-back
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The configuration unit's read-back of the lookup banks converges in the
-datapath band at x 105 to 137 um. In the base's global route the rail stack
-columns there (one every 1.62 um) are 97 to 100% full on M2, M4 and M6 in
-every gcell row from y 55 to 74 um, while the mouth strip above them has 60
-to 80% of its tracks free. An added cell or stack then overflows one edge
-near (119, 66) um by a track or two, and a layer adjustment only moves it to
+datapath band at x 105 to 137 um. On the first grid the rail stack columns
+there (one every 1.62 um) were 97 to 100% full on M2, M4 and M6 in
+every gcell row from y 55 to 74 um, while the mouth strip above them had 60
+to 80% of its tracks free. An added cell or stack then overflowed one edge
+near (119, 66) um by a track or two, and a layer adjustment only moved it to
 another layer. The grade's first global route overflowed the same way, by one
 M2 track at (112.9, 66.7) um, on the VDD stack column at x 113.40.
 
@@ -847,23 +853,27 @@ columns, and holds back no M4, since any share of M4 rounds to a whole track
 at each stack edge. The band's horizontal supply at the failing column rises
 from 720 to 773 tracks, so demand falls from 97% to 90%. In 12 global routes
 on copies of the base's and the grade's clock tree databases, with both
-constraint sets and three margin settings, the present settings overflowed 6
-times (29 tracks) and the grade's 3 times (3 tracks). The base keeps its
-settings, and its layout is unchanged.
+constraint sets and three margin settings, the old settings overflowed 6
+times (29 tracks) and the grade's 3 times (3 tracks).
 
 The grade's routed layout of 1dcc26c then failed sign-off's deck on
 V7.M7.EN.1 at 7,717 stack positions: with its M6 pad on the track, the stack's
-V7 cut loses its M7 enclosure. The router and the grid check passed it. The
-grade has therefore dropped the M6 setting and keeps only the M4 share of 0.
-On the third grid of the power grid section (M9 at 2.98 um, which moves every
-stack column) the grade's global route has no overflow, so no lower M2 share
-was needed. Summed over the band's gcell rows (y 55 to 74 um) and its
-horizontal layers M2, M4 and M6, the fullest gcell column of the grade's
-final global route (x 112.86 um) uses 1,113 of 1,174 tracks (95%), against
-1,140 of 1,174 (97%) at x 119.13 um in the base, which also routes clean
-(``scripts/band_usage.py`` on each 9_global_route.gcells). The 12 trial
-routes were not repeated on this grid, so the margin at the read-back stays
-a listed weakness of the grade.
+V7 cut loses its M7 enclosure. The grade therefore dropped the M6 setting and
+kept only the M4 share of 0, on the third grid of the power grid section (M9
+at 2.98 um, trial 4), which moves every stack column.
+
+The mends of the delay FIFO's read stage, the SID fetch and the rotator
+window add about 800 cells. On the old grid the base's global route then
+overflowed after repair by 3 tracks on the stack column at x 111.2 um, from
+y 55 to 66 um, and by 3 or 4 tracks with M4 shares of 0.05 and 0, or an M2
+share of 0.15. The base now takes the grade's grid and global route
+settings. Its first global route has one track over and its route after
+repair none. Summed over the band's gcell rows (y 55 to 74 um) and its
+horizontal layers M2, M4 and M6, the fullest gcell column of the first
+global route uses 1,124 of 1,174 tracks (96%) at x 110.01 um in the base and
+1,115 (95%) at x 118.56 um in the grade (``scripts/band_usage.py`` on each
+9_global_route.gcells). The 12 trial routes were not repeated on this grid,
+so the margin at the read-back stays a listed weakness.
 
 Vt policy
 ---------

@@ -63,29 +63,28 @@ set tap_distance 25
 # POWER GRID
 set rail_width 0.018
 set strap_layer_hor M8
-set strap_width_hor 0.136          ;# between two rails, 0.04 um clear of the rail stacks' pads
+set strap_width_hor 0.15           ;# the widest that keeps M8 spacing to the rail stacks' pads
 set strap_pitch_hor 0.54
 set strap_layer_ver M9
 set strap_width_ver 0.99           ;# under 1 um, so 0.5 um of space is enough between nets
-set strap_pitch_ver 3.24           ;# two or three straps of each net reach every 64x64 macro
-set strap_offset_ver 0.54          ;# 21 straps of each net reach the eight 64x64 macros, against 17 VDD at 1.08
+set strap_pitch_ver 2.98           ;# five or six straps under a bump, and stack columns clear of the read-back's fullest gcells
+set strap_offset_ver 0.54
 set strap_cut_pitch 0.114          ;# keeps V6 and V8 cuts apart in the stacks
 set stack_columns 1                ;# one column from each rail, since a strap stands every 1.62 um
 set stack_ongrid_layers {}         ;# layers on which the rail stacks sit on the routing tracks
-set macro_stack_vias {}            ;# fixed vias in the macros' stacks, in place of the generated ones
+set macro_stack_vias VIA56         ;# the kit's V5 via in the macros' stacks, in place of the generated ones
 # M8 over the 256x128 banks, at the pitch of their M4 stripes (0.768 um per
-# net). The offset puts the ground strap at 0.616 um above the bank's origin,
-# midway between its supply stripe at 0.432 and ground stripe at 0.816; the
-# grid measures it from 0.048 um below the origin. Wider straps reach the
-# stacks and cut the banks off.
-set table_strap_width 0.096
+# net), midway between a supply stripe and a ground stripe; the grid measures
+# the offset from 0.048 um below the origin. Six stack columns carry each
+# bank's current up to the M9 straps (doc/plan.rst, power grid trial 4).
+set table_strap_width 0.2
 set table_strap_pitch 0.768
-set table_strap_offset 0.616
-set table_stack_columns 2
+set table_strap_offset 0.624
+set table_stack_columns 6
 # M8 over the 64x64 FIFO macros, midway between their M4 stripes, which
 # alternate every 0.768 um. The straps join the M9 straps that cross a macro,
 # so that they share its current.
-set fifo_strap_width 0.096
+set fifo_strap_width 0.48
 set fifo_strap_pitch 1.536
 set fifo_strap_offset 0.48
 set fifo_stack_columns 4           ;# six blocked M5 at the macros' pin edges
@@ -169,10 +168,11 @@ set hold_delay_cells {HB*xp67_ASAP7_75t_*}   ;# the kit's delay cells, for hold 
 # whole track, and M6 carries the read words along the south edge of the
 # lookup row and every horizontal wire across the delay FIFO row, whose
 # macros block M1 to M4. The grid's stacks, one every 1.62 um on each rail,
-# already take their tracks from the router's count. M4 and M5 therefore keep
-# less, and M2 keeps 0.20, which cleared single gcell edges one track over at
-# the FIFO row and above the pt_in pins.
-set route_adjustments {M2 0.20 M3 0.25 M4 0.10 M5 0.0 M6 0.0 M7 0.10}
+# already take their tracks from the router's count, and a stack column
+# takes two M4 tracks of a gcell, so M4 holds back nothing; any share rounds
+# to one more track there. M2 keeps 0.20, which cleared single gcell edges one
+# track over at the FIFO row and above the pt_in pins.
+set route_adjustments {M2 0.20 M3 0.25 M4 0.0 M5 0.0 M6 0.0 M7 0.10}
 set first_route_overflow_limit 20   ;# tracks, before repair
 
 # DETAILED ROUTE
