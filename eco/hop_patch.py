@@ -546,15 +546,32 @@ def apply(args):
             made.append(net_names[net])
         return net_names[net]
 
+    # Where repair cloned a driver, several replaced nets share one patch
+    # output. The output then drives a buffer for each of them, at the middle
+    # of that net's loads, so that no clone's loads pile onto one gate.
     aliases = {left: right for left, right in mapped["aliases"]}
     output_net = {}
+    sharing = defaultdict(list)
     for item in state["replacements"]:
-        key = outputs.index([item["new_net"], False])
-        output_net[f"o{key}"] = item["net"]
-        driver = drivers[item["net"]]
-        driver_cell, driver_pins = instances[driver]
-        driver_pin = next(pin for pin, net in driver_pins.items() if net == item["net"])
-        edits.append(("disconnect", driver, driver_pin))
+        sharing[outputs.index([item["new_net"], False])].append(item)
+    fanout_buffers = []
+    for key, items in sorted(sharing.items()):
+        if len(items) > 1:
+            output_net[f"o{key}"] = f"hop_fanout_{key}"
+            made.append(f"hop_fanout_{key}")
+        else:
+            output_net[f"o{key}"] = items[0]["net"]
+        for item in items:
+            driver = drivers[item["net"]]
+            driver_cell, driver_pins = instances[driver]
+            driver_pin = next(pin for pin, net in driver_pins.items() if net == item["net"])
+            edits.append(("disconnect", driver, driver_pin))
+            if len(items) > 1:
+                middle = mean([place(name) for name, pin in loads[item["net"]] if name in locations])
+                buffer = nearest("BUFx4_ASAP7_75t_L", middle)
+                fanout_buffers.append(buffer)
+                edits += [("disconnect", buffer, "A"), ("connect", buffer, "A", f"hop_fanout_{key}"),
+                          ("connect", buffer, "Y", item["net"])]
     for register, spare in register_spare.items():
         edits.append(("net", f"hop_q_{spare}"))
         edits.append(("connect", spare, "QN", f"hop_q_{spare}"))
@@ -677,6 +694,7 @@ def apply(args):
                      f"{(abs(x - tx) + abs(y - ty)) / 1000:10.1f}")
     summary = (f"patch: {len(state['changed'])} changed points, {len(register_spare)} spare flops, "
                f"{len(assignment)} {'new' if args.new_cells else 'spare'} gates, {len(buffers)} spare buffers, {len(constants)} ties, {len(state['replacements'])} nets replaced, "
+               f"{len(fanout_buffers)} buffers for shared outputs, "
                f"{sum(1 for r in state['rewires'] if r.get('point'))} pins rewired, {len(made)} new nets; "
                f"{len(touched)} points proved equal to the new netlist, {len(new_targets)} compared by simulation")
     Path(args.report).write_text(summary + "\n\n" + "\n".join(lines) + "\n")
