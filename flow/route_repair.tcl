@@ -104,7 +104,12 @@ proc extract_and_time {spef} {
 # REPAIR ROUNDS
 # Each round times the extracted wires, repairs limits, setup and hold with
 # a margin on slew and capacitance that covers sign-off's own extraction,
-# places only the new and resized cells, and routes their nets again.
+# places only the new and resized cells, and routes their nets again. A grade
+# whose port paths sign-off reads slower than this extraction asks for more
+# setup margin here.
+if {![info exists routed_setup_margin]} {
+  set routed_setup_margin $setup_margin
+}
 set slow_corner [lindex [dict keys $timing_corners] 0]
 set taps [count_cells $tap_cell]
 remove_fillers
@@ -128,7 +133,7 @@ while 1 {
   set before [cell_states]
   global_route -start_incremental
   repair_limits -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
-  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$routed_repair_args
+  repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap -skip_gate_cloning {*}$routed_repair_args
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $hold_margin {*}$routed_repair_args
   set_dont_use $hold_delay_cells
