@@ -11,7 +11,8 @@ reader who had no part in them and read only the requirements, the plan and
 the change. R4-9 came from the hop limit revision's sign-off run. R5-1 to
 R5-5 came from the release review of e85289a, and R6 rows from a reading of
 the 1.2 GHz grade's plan by a reader who had no part in it. R7-1 came from
-the release run of 627bce4. R2-2 replaces the
+the release run of 627bce4, and R8-1 to R8-3 from faults found in the frozen
+RTL and from the layouts that followed their mends. R2-2 replaces the
 asynchronous reset assertion that DR-7 first chose.
 
 .. list-table::
@@ -306,34 +307,32 @@ asynchronous reset assertion that DR-7 first chose.
      - sign-off ``equiv`` and ``rtl`` of ``ahlen_gw_hop``, ``make hop-equiv``
 
    * - R5-1
-     - Two mutants survive the bench in every revision: the clock inverted
+     - Two mutants survived the bench in every revision: the clock inverted
        at ``u_vni_bank0``'s macro, and ``captured`` stuck at 1 in
        ``prefix_bank[5]``. Either shows only if one bank is accessed on two
        consecutive edges.
      - low
      - The bench gains the case ``adjacent``: configuration reads and writes
        of VNI bank 0 and bucket bank 5 right behind and ahead of lookups of
-       the same words. Both mutants still survive. Every bank request is
-       decoded from the one ``parse_valid`` pulse, which comes at most every
-       other cycle, and the clearing walk only writes: ``make
-       prove-spacing`` proves by induction on the RTL that after a reset no
-       VNI or bucket bank is accessed at the edge right after a read, and
-       fails on a copy whose walk reads (formal/spacing.sv). With that
-       spacing, the inverted clock moves each access of the bank half a cycle
-       earlier and its read data is still captured at the same edge; with
-       ``captured`` stuck at 1, bank 5's compare and hit registers load again
-       at every edge, and differ from the RTL's only in cycles in which the
-       resolver does not sample them, which changes only the SID banks'
-       address while they are idle. That second step is reasoning, not
-       proof. The equivalence tool compares macros at their pins, so it
-       cannot decide the first mutant at any scope that keeps the macro
-       whole: ``make mutant-equiv`` finds it unequal at
-       ``u_vni_bank0.u_macro.clk``. On the second it ended without an answer
-       after its 30-minute budget at the top, the smallest scope that holds
-       both the request spacing and the resolver, with no run found in which
-       the outputs part (runs/2026-12-24_mutant_survivors.rst). Both stay
-       listed as weaknesses.
-     - adjacent; sign-off ``mutants`` 28 of 30 and 20 of 20; ``make
+       the same words. Since the macro models give unknown read data after a
+       cycle without a read and the workload case grew, the bench catches
+       the inverted clock (which of the two does it was not run apart). The
+       second mutant still survives. Every bank request is decoded from the
+       one ``parse_valid`` pulse, which comes at most every other cycle, and
+       the clearing walk only writes: ``make prove-spacing`` proves by
+       induction on the RTL that after a reset no VNI or bucket bank is
+       accessed at the edge right after a read, and fails on a copy whose
+       walk reads (formal/spacing.sv). With that spacing and ``captured``
+       stuck at 1, bank 5's compare and hit registers load again at every
+       edge, and differ from the RTL's only in cycles in which the resolver
+       does not sample them, which changes only the SID banks' address while
+       they are idle. That step is reasoning, not proof. The equivalence
+       tool ended without an answer after its 30-minute budget at the top,
+       the smallest scope that holds both the request spacing and the
+       resolver, with no run found in which the outputs part
+       (runs/2026-12-24_mutant_survivors.rst). The mutant stays a listed
+       weakness.
+     - adjacent; sign-off ``mutants`` 29 of 30 and 20 of 20; ``make
        prove-spacing``; ``make mutant-equiv``
    * - R5-2
      - Each rail stack column (one every 1.62 um) leaves about 22
@@ -466,6 +465,41 @@ asynchronous reset assertion that DR-7 first chose.
      - ``make hop-src``; sign-off ``lock``, ``design``, ``bench`` and the
        whole hop run on a clean clone of baa1325; ``make signoff`` on a clean
        clone of 10abff6 (runs/2026-12-24_release_1_4_make_signoff.rst)
+   * - R8-1
+     - With ``m_axis_tready`` high, a stream of 150-byte two-SID hits and
+       128-byte one-SID hits loses an egress cycle before each one-SID hit:
+       the all-header first beat of the two-SID hit takes no input beat,
+       and its last output beat takes two, which leaves the slot and the
+       FIFO's output register empty. The latency grows to 80 cycles and the
+       ingress is held one cycle in six.
+     - high
+     - The rotator's window gains a spare between the slot and the FIFO's
+       output register, which takes the beat that arrives during the
+       all-header beat (doc/plan.rst, ``ahlen_rotator``).
+     - workload (1,072 hits past the throughput window, each held to 15
+       cycles of latency)
+   * - R8-2
+     - With macro models whose read data are unknown after a cycle without
+       a read, as the kit's are, the delay FIFO's read stage and the SID
+       fetch take read data one or more cycles after the read, while the
+       macros are not enabled. The second packet after reset leaves with a
+       wrong byte 0, and a hit behind a longer packet with wrong MACs and
+       SIDs.
+     - high
+     - Both stages read their word again in every cycle that they wait, and
+       the FIFO returns a word's credit when it leaves the read stage (DR-6).
+     - every bench run, with the locked macro models
+   * - R8-3
+     - The mends add about 800 cells. On the base's first grid the global
+       route after repair overflows by 3 tracks in the read-back band (R5-2),
+       one round of macro clock trim leaves six macros outside their window,
+       and the grade's routed register spread is 34.4 ps against 30.
+     - medium
+     - The base takes the grade's grid and global route settings, the trim
+       repeats with the mean measured again, and the tree builder is bounded
+       at 20 ps (runs/2026-12-25_rtl_mends.rst).
+     - ``make route`` and ``make grade-route``, 0 overflow after repair;
+       ``make check-clock-tree`` and ``make grade-check-clock-tree``
 
 Each row names the bench run or flow report that covers it, whether or not
 that run exists yet. Bench runs carry the names used by the testbench, and

@@ -318,3 +318,13 @@ the cause and what followed.
      - not applicable
      - not applicable
      - 2026-12-24_mutant_survivors.rst
+   * - RTL mends (rotator window spare, macro read data re-read): four revisions laid out and signed off again, whole runs with ``--record``
+     - 7215061
+     - four revisions to GDS, own checks, four sign-off runs; base, I/O ECO and grade SIGNOFF PASS, hop SIGNOFF OPEN on its two pending rows alone
+     - +74.2 base, +49.7 I/O ECO, +74.2 hop, +12.4 grade (sign-off)
+     - 0
+     - +10.5 base, +10.5 I/O ECO, +10.5 hop, +10.8 grade
+     - 0 after repair (1 track at the base's first route)
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-25_rtl_mends.rst
