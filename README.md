@@ -10,9 +10,9 @@ in arrival order. It also carries a 513-bit pass-through bus from the ingress
 pipeline to the traffic manager. The block holds 22 SRAM macros and is
 implemented flat.
 
-<img src="runs/2026-12-23_spares_routed.png" width="480" alt="routed ahlen_gw">
+<img src="runs/2026-12-25_rtl_mends_routed.png" width="480" alt="routed ahlen_gw">
 
-The picture is the routed base of commit 4ed9343, with its 506 spare cells:
+The picture is the routed base of commit 7215061, with its 528 spare cells:
 the table macros along the north edge in face-to-face pairs, the delay FIFO
 macros in the datapath band, ingress pins on the west edge, egress pins on
 the east edge and the pass-through bus from north to south.
@@ -26,147 +26,136 @@ base (doc/integration.rst), and the 1.2 GHz speed grade `ahlen_gw_1200`, the
 same RTL laid out anew at 833 ps (`make grade-route`, doc/plan.rst "1.2 GHz
 grade").
 
-- **Base: signed off** on the layout of 4ed9343, with spare cells: the whole
-  run `signoff run signoff/ahlen_gw.toml --record` ended SIGNOFF PASS with 29
-  checks passed and wrote the base's row of `runs/signoff.csv`
-  (runs/2026-12-23_spares.rst).
-- **I/O ECO: signed off** on the ECO of the base of 4ed9343: the whole run
-  `signoff run signoff/ahlen_gw_eco.toml --record` ended SIGNOFF PASS with 30
-  checks passed and wrote the ECO's row of `runs/signoff.csv`.
+All four were laid out and signed off again on commit 7215061, after two
+RTL mends: the rotator's window gained a spare entry, so that a one-SID hit
+no longer loses an egress cycle behind a hit whose last output beat takes
+two input beats, and the delay FIFO's read stage and the SID fetch read
+their word again while they wait, so that macro read data are taken only in
+the cycle after a read (runs/2026-12-25_rtl_mends.rst). The base now takes
+the grade's power grid and global route settings.
+
+- **Base: signed off.** The whole run `signoff run signoff/ahlen_gw.toml
+  --record` on the layout of 7215061 ended SIGNOFF PASS with 29 checks
+  passed and wrote the base's rows of `runs/signoff.csv`.
+- **I/O ECO: signed off.** The whole run `signoff run
+  signoff/ahlen_gw_eco.toml --record` on the ECO of that base ended SIGNOFF
+  PASS with 30 checks passed.
 - **Hop limit revision: SIGNOFF OPEN on its metal-only target alone.** The
-  metal-only change missed setup in three attempts (-291 ps at best), so the
-  all-layer change stands in (90 new gates, 9 spare flops). Its whole run
-  `signoff run signoff/ahlen_gw_hop.toml --record` on the layout of 6532f05
-  ended SIGNOFF OPEN with 27 checks passed, `equiv` and `rtl` among them;
-  only `frozen` and `goals` (cells_added 90) are open, both listed in
-  `signoff/pending` (runs/2026-12-24_hop_limit_signoff.rst). The earlier
-  `equiv` and `rtl` misses came from the patch finder holding `test_mode`
-  at 0, which let the reset synchronizer's output stand in for the reset.
-- **1.2 GHz grade: signed off** on the layout of 0ae9d0b: the whole run
-  `signoff run signoff/ahlen_gw_1200.toml -j 8 --record` ended SIGNOFF PASS
-  with 29 checks passed and wrote the grade's rows of `runs/signoff.csv`
-  (runs/2026-12-24_grade_1200_closure.rst). Its first layouts failed the
-  deck at the rail stacks and missed 3% of static drop
-  (runs/2026-12-24_grade_1200.rst); the grid of trial 4 in the plan closes
-  both, with 0.3 mV left on VSS.
-- **Release 1.4 is commit cdbe8d6** (runs/2026-12-24_release_1_4_make_signoff.rst).
-  `make signoff` on clean clones of cdbe8d6 and of 10abff6 exited 0: SIGNOFF PASS for the
-  base, the I/O ECO and the grade, SIGNOFF OPEN for the hop limit revision
-  on its two metal-only rows alone, every own step passing, and the four
-  layouts rebuilt byte for byte.
-- Between 10abff6 and cdbe8d6, 568aae2 adds the bank spacing proof (`make
-  prove-spacing`, in `make ci` and in `make signoff`'s steps), and 252b01d
-  to d810c41 add the mutant probe (`make mutant-equiv`) and their records
-  (R5-1, runs/2026-12-24_mutant_survivors.rst). They change no layout, no
-  sign-off configuration and no RTL. Commits after cdbe8d6 change only the
-  README and run records.
+  metal-only change missed setup in three attempts on an earlier base
+  (-291 ps at best, runs/2026-12-23_hop_limit.rst), so the all-layer change
+  stands in (89 new gates, 6 buffers, 9 spare flops). Its whole run `signoff
+  run signoff/ahlen_gw_hop.toml --record` on the change of 7215061 ended
+  SIGNOFF OPEN with 27 checks passed; only `frozen` (item `base_layers`) and
+  `goals` (cells_added 95) are open, both listed in `signoff/pending`.
+- **1.2 GHz grade: signed off.** The whole run `signoff run
+  signoff/ahlen_gw_1200.toml -j 7 --record` on the layout of 7215061 ended
+  SIGNOFF PASS with 29 checks passed and wrote the grade's rows of
+  `runs/signoff.csv`. Its static drop on VSS is 2.996%, 0.03 mV under the
+  specification's 3%, at 193.51 mW on the workload run.
 
 Open items stand in `signoff/pending`: the hop limit revision's metal-only
-target (`ahlen_gw_hop:frozen`, `ahlen_gw_hop:goals:cells_added`). The review
-findings R5-1 to R5-5, R6-1 to R6-7 and R7-1 stand in doc/design_review.rst with
-what was fixed and what is open. Open among them: the grade is not laid out
-for the I/O ECO (R6-1: at the ECO's budgets scaled to 833 ps it keeps 27.6 ps
-on `s_axis_tvalid`, against the 100 ps the base keeps), and the 12 trial
-global routes of R5-2 were not repeated on the grade's final grid, whose
-read-back band is 95% full at its fullest column against the base's 97%.
-The `lock_macro_power` row is gone: the locked macro power is larger than the
-specification's, and a pass at it covers the specification's load
-(doc/plan.rst, "Power grid and IR drop"). Two mutant survivors of the bench,
-outside the hop logic, still survive the new case `adjacent`, which reads
-and writes their banks right behind and ahead of lookups. Both could show
-only if a bank were accessed at the edge right after a read; `make
-prove-spacing` proves by induction on the RTL that none is, and fails on a
-copy whose clearing walk reads. The equivalence tool finds the inverted
-macro clock unequal at the macro's pin, which it compares, and gave no
-answer on `captured` stuck at 1 within 30 minutes. They stay listed as
-weaknesses, with that reason (R5-1, runs/2026-12-24_mutant_survivors.rst).
+target (`ahlen_gw_hop:frozen:base_layers`, `ahlen_gw_hop:goals:cells_added`).
+The review findings R5-1 to R5-5, R6-1 to R6-7 and R7-1 stand in
+doc/design_review.rst with what was fixed and what is open. Open among them:
+the grade is not laid out for the I/O ECO (R6-1), the 12 trial global routes
+of R5-2 were not repeated on the present grid, whose read-back band is 96%
+full at its fullest column in the base and 95% in the grade, and one mutant
+survives the bench (`captured` stuck at 1 in `prefix_bank[5]`, R5-1). It
+could show only if a bank were accessed at the edge right after a read,
+which `make prove-spacing` proves never happens; the step from there to
+unchanged outputs is reasoning, and the mutant stays a listed weakness. The
+bench does not check `s_axis_tready` outside reset, so a held ingress shows
+only through the latency and the run's cycle count.
 
-**RTL freeze**: the RTL is frozen at commit 447bc85 (doc/plan.rst, "RTL freeze
-and outline"). The floorplan takes the frozen die (330.357 x 166.259 um,
-die_area_um2 54,925, held by the specification's goal) and core (328.158 x
-163.890 um, 53,782 um2) as given. The hop limit revision's RTL is a patch on
-a copy (eco/hop/).
+**RTL freeze**: the RTL was frozen at commit 447bc85 (doc/plan.rst, "RTL
+freeze and outline"), and 486eef8 and ba8d913 mend it after the freeze. The
+floorplan takes the frozen die (330.357 x 166.259 um, die_area_um2 54,925,
+held by the specification's goal) and core (328.158 x 163.890 um, 53,782 um2)
+as given. The hop limit revision's RTL is a patch on a copy (eco/hop/).
 
 "Sign-off run" is the whole run `signoff run signoff/ahlen_gw.toml --record`
-on the layout of 4ed9343 (runs/2026-12-23_spares.rst). Rows that name
-fb6946f are figures of the layout before the spares (release 1.2), which this
-round did not measure again.
+on the layout of 7215061 (runs/2026-12-25_rtl_mends.rst). The own checks ran
+on the same layout.
 
 | target (the specification's) | base | commit, run |
 | --- | --- | --- |
-| throughput at least 500 Mpps (`bench_mpps`) | 500 | 4ed9343, sign-off run |
-| latency at most 15 cycles (`bench_latency_cycles`) | 14 | 4ed9343, sign-off run |
-| bench, coverage, mutants, gate-level bench | pass | 4ed9343, sign-off run |
-| setup and hold, both modes, SS/TT/FF, extracted | setup +112.4 ps, hold +10.7 ps | 4ed9343, sign-off run |
-| slew, capacitance, fanout, port buffers | pass | 4ed9343, sign-off run |
-| routing, DRC, LVS by tracing | pass; router and route check 0 violations | 4ed9343, sign-off run |
-| static IR drop at most 3% | VDD 2.65%, VSS 2.78% (at `prefix_bank[0]`) | 2a3ed07, release run (the same layout) |
-| power on the workload | 158.61 mW, with the locked macro power; standard cells 20.41 mW (clock 4.59, sequential 8.87, combinational 6.95) | 4ed9343, sign-off run; breakdown from the release run on 2a3ed07 |
-| global route with no overflow | 0 at the first route | 4ed9343, `make route` |
-| about 48,000 placed standard cells | 45,129 routed, of them 506 spare cells (23 clusters), listed apart; 34,214 synthesized | 4ed9343, `make check-cells` |
-| SLVT at most 25% of cells | 0.8% (routed netlist) | 4ed9343, `make check-cells` |
-| scan: 16 chains balanced within one flop, shift | 16 chains of 757 and 758 flops, 12,113 flops, spares left out; shift passes on the routed netlist | 4ed9343, `make check-floorplan`, `make scan-shift` |
-| hand-off views, plain SDC per mode and corner | built and checked; clock to output 557.3 ps at SS | 4ed9343, `make handoff` |
-| clock tree: mean at most 420 ps, spread 30 ps, gates at most 200 ps ahead (SS) | 394.9 ps, 27.3 ps, 133.2 ps | layout of 4ed9343, `make check-clock-tree` on 2200096 |
-| planted faults of the own checks | 7 of 7 caught | 4ed9343, sign-off run |
+| throughput at least 500 Mpps (`bench_mpps`) | 500 | 7215061, sign-off run |
+| latency at most 15 cycles (`bench_latency_cycles`) | 14, over every packet of the workload run | 7215061, sign-off run |
+| bench, coverage, mutants, gate-level bench | pass; lines 100%, branches 99.6%; mutants 29 of 30, control 20 of 20 | 7215061, sign-off run |
+| setup and hold, both modes, SS/TT/FF, extracted | setup +74.2 ps, hold +10.5 ps | 7215061, sign-off run |
+| slew, capacitance, fanout, port buffers | pass | 7215061, sign-off run |
+| routing, DRC, LVS by tracing | pass; router and route check 0 violations | 7215061, sign-off run |
+| static IR drop at most 3% | VDD 2.22%, VSS 2.62% | 7215061, sign-off run |
+| power on the workload run | 161.75 mW, with the locked macro power; standard cells 22.90 mW (clock 5.31, sequential 10.23, combinational 7.36) | 7215061, sign-off run |
+| global route with no overflow | 1 track at the first route, 0 after repair | 7215061, `make route` |
+| about 48,000 placed standard cells | 48,031 routed, of them 528 spare cells, listed apart; 34,989 synthesized | 7215061, `make check-cells` |
+| SLVT at most 25% of cells | 0.3% (routed netlist) | 7215061, `make check-cells` |
+| scan: 16 chains balanced within one flop, shift | 16 chains of 790 and 791 flops, 12,648 flops, spares left out; shift passes on the routed netlist | 7215061, `make check-floorplan`, `make scan-shift` |
+| hand-off views, plain SDC per mode and corner | built and checked; clock to output 548.3 ps at SS | 7215061, `make handoff` |
+| clock tree: mean at most 420 ps, spread 30 ps, gates at most 200 ps ahead (SS) | 399.9 ps, 21.1 ps, 122.8 ps | 7215061, `make check-clock-tree` |
+| planted faults of the own checks | 7 of 7 caught | 7215061, sign-off run |
 
 ECO revision (targets of its own: 500 ps in on `s_axis_*`, 550 ps out on
 `m_axis_*`, `pt_out_*` in the east half of the south edge, at most 3% of the
 instances changed). "ECO run" is the whole run `signoff run
-signoff/ahlen_gw_eco.toml --record` on the ECO of the base of 4ed9343, which
+signoff/ahlen_gw_eco.toml --record` on the ECO of the base of 7215061, which
 ended SIGNOFF PASS with 30 checks passed.
 
 | target | ECO | commit, run |
 | --- | --- | --- |
-| pins moved, every other pin unchanged | 513 `pt_out` pins moved east; 4,823 checks pass | 4ed9343, `make eco-check` |
-| instances added, resized or moved, at most 3% | 1 resized of 45,129 (2.2e-5), 0 added, moved or removed; 592 nets routed again | 4ed9343, ECO run |
-| setup and hold at the ECO's budgets, both modes, SS/TT/FF | setup +68.8 ps, hold +7.6 ps | 4ed9343, ECO run |
-| handshake ports at the ECO budgets, 100 ps of slack | pass | 4ed9343, `make eco-ports-routed` |
-| slew, capacitance, fanout, port buffers | pass | 4ed9343, ECO run |
-| netlist equal to the unchanged RTL | proved (equiv, rtl) | 4ed9343, ECO run |
-| static IR drop at most 3% | 2.78% worst | 4ed9343, ECO run |
-| power on the workload | 158.84 mW; standard cells 20.64 mW (clock 4.59, sequential 8.87, combinational 7.18) | 4ed9343, ECO run |
-| routing, DRC, LVS by tracing | pass | 4ed9343, ECO run |
-| hand-off views, plain SDC per mode and corner | built and checked; clock to output 582.9 ps at SS | 4ed9343, `make handoff-eco` |
+| pins moved, every other pin unchanged | 513 `pt_out` pins moved east; 4,823 checks pass | 7215061, `make eco-check` |
+| instances added, resized or moved, at most 3% | 11 resized (2.4e-4), 0 added, moved or removed; 667 nets routed again | 7215061, ECO run |
+| setup and hold at the ECO's budgets, both modes, SS/TT/FF | setup +49.7 ps, hold +10.5 ps | 7215061, ECO run |
+| handshake ports at the ECO budgets, 100 ps of slack | pass (169.1 ps worst, `m_axis_tready`) | 7215061, `make eco-ports-routed` |
+| slew, capacitance, fanout, port buffers | pass | 7215061, ECO run |
+| netlist equal to the unchanged RTL | proved (equiv, rtl); `make eco-equiv` equivalent | 7215061, ECO run |
+| static IR drop at most 3% | 2.62% worst (VSS) | 7215061, ECO run |
+| power on the workload run | 162.06 mW | 7215061, ECO run |
+| routing, DRC, LVS by tracing | pass | 7215061, ECO run |
+| hand-off views, plain SDC per mode and corner | built and checked; clock to output 585.4 ps at SS | 7215061, `make handoff-eco` |
 
 Hop limit revision (target 0x31 index 1, reset 64; the specification's
 change is eco/hop/spec.patch). "Hop run" is the whole run `signoff run
-signoff/ahlen_gw_hop.toml --record` on the all-layer change of 6532f05 on the
-base of 4ed9343 (runs/2026-12-24_hop_limit_signoff.rst).
+signoff/ahlen_gw_hop.toml --record` on the all-layer change of 7215061 on
+its base.
 
 | target | hop limit revision | commit, run |
 | --- | --- | --- |
-| bench, coverage, mutants on the patched RTL | pass (12 runs; two mutant survivors, both outside the hop logic, listed in R5-1) | 6532f05, hop run |
-| metal-only change: no cell added, removed, moved or resized, base layers kept | missed: -534.9, -482.8 and -290.8 ps at SS in three attempts; listed in `signoff/pending` | attempt 1 on the spare set before 4ed9343, attempts 2 and 3 on 4ed9343 (runs/2026-12-23_hop_limit.rst); `make hop HOP_NEW_CELLS=0` repeats the last |
-| all-layer change routed on the base | 90 new gates, 9 spare flops under their own names, 189 nets routed again, 0 violations; cells_added 90, cells_removed, moved and resized 0 | 6532f05, `make hop`, hop run |
-| patch equal to the synthesized patched RTL | proved at all 164 changed points and new registers by the patch finder | 6532f05, `make hop-patch` |
-| netlist equal to the synthesized netlist and to the patched RTL | proved (equiv, rtl); `make hop-equiv` equivalent | 6532f05, hop run; ac8e429, `make hop-equiv` |
-| setup and hold, both modes, SS/TT/FF | setup +73.9 ps, hold +10.7 ps | 6532f05, hop run |
-| static IR drop at most 3% | 2.78% worst (VSS), VDD 2.65% | 6532f05, hop run |
-| power on the workload | 158.63 mW; standard cells 20.42 mW | 6532f05, hop run |
-| hand-off views, plain SDC per mode and corner | built and checked; clock to output 557.4 ps at SS | 6532f05, `make handoff-hop` |
-| sign-off verdict | SIGNOFF OPEN: 27 passed; open frozen and goals (cells_added), both in `signoff/pending`; 28 passed in the release run, whose record check compared 18 of 18 figures | 6532f05, hop run; 2a3ed07, release run |
+| bench, coverage, mutants on the patched RTL | pass (12 runs; mutants 29 of 30, the survivor of R5-1) | 7215061, hop run |
+| metal-only change: no cell added, removed, moved or resized, base layers kept | missed: -534.9, -482.8 and -290.8 ps at SS in three attempts on the bases of 4ed9343 and earlier; listed in `signoff/pending`; not tried on the present base | runs/2026-12-23_hop_limit.rst |
+| all-layer change routed on the base | 89 new gates, 6 buffers, 9 spare flops under their own names, 197 nets routed again, 0 violations; cells_added 95, cells_removed, moved and resized 0; frozen clock tree, ports, pins and outline kept | 7215061, `make hop`, hop run |
+| patch equal to the synthesized patched RTL | proved at all 164 changed points and new registers by the patch finder | 7215061, `make hop` |
+| netlist equal to the synthesized netlist and to the patched RTL | proved (equiv, rtl); `make hop-equiv` equivalent | 7215061, hop run, `make hop-equiv` |
+| setup and hold, both modes, SS/TT/FF | setup +74.2 ps, hold +10.5 ps | 7215061, hop run |
+| static IR drop at most 3% | 2.62% worst (VSS) | 7215061, hop run |
+| power on the workload run | 161.77 mW | 7215061, hop run |
+| hand-off views, plain SDC per mode and corner | built and checked; clock to output 548.3 ps at SS | 7215061, `make handoff-hop` |
+| sign-off verdict | SIGNOFF OPEN: 27 passed; open frozen (`base_layers`, 2,242 changes) and goals (cells_added 95), both in `signoff/pending` | 7215061, hop run |
+
+`make hop HOP_NEW_CELLS=0` runs the metal-only change on the present base;
+the three attempts that the table reports ran on the bases of 4ed9343 and
+earlier.
 
 1.2 GHz grade (the specification's grade limits: 833 ps, budgets 333, 375
 and 417 ps, macro power 3.6 and 1.8 mW, at least 600 Mpps). "Grade run" is
-the whole run `signoff run signoff/ahlen_gw_1200.toml -j 8 --record` on the
-layout of 0ae9d0b (runs/2026-12-24_grade_1200_closure.rst).
+the whole run `signoff run signoff/ahlen_gw_1200.toml -j 7 --record` on the
+layout of 7215061.
 
 | target | 1.2 GHz grade | commit, run |
 | --- | --- | --- |
-| throughput at least 600 Mpps, latency at most 15 cycles | 600.24 Mpps, 14 cycles | 0ae9d0b, grade run |
-| bench, coverage, mutants, gate-level bench | pass (mutants 28 of 30, control 20 of 20) | 0ae9d0b, grade run |
-| netlist synthesized at 833 ps equal to the frozen RTL | proved (equiv, rtl); `make grade-equiv` equivalent | 0ae9d0b, grade run |
-| setup and hold, both modes, SS/TT/FF, extracted | setup +41.8 ps, hold +10.9 ps | 0ae9d0b, grade run |
-| routing, DRC, LVS by tracing | pass; global route 0 overflow, router 0 violations, deck 0 markers | 0ae9d0b, grade run |
-| static IR drop at most 3% | VDD 2.68%, VSS 2.95% (at `prefix_bank[0]`) | 0ae9d0b, grade run |
-| power on the workload at 1.2 GHz | 189.66 mW | 0ae9d0b, grade run |
-| SLVT at most 25% of cells | 2.7% of 44,607 routed standard cells | 0ae9d0b, `make grade-check-cells` |
-| scan shift, floorplan and pin sides, four-state run | pass: 16 chains, 12,113 flops; 9,449 floorplan checks | 0ae9d0b, `make grade-scan-shift`, `grade-check-floorplan`, `grade-xcheck` |
-| handshake margin at the grade's budgets | pass (92.8 ps worst, `pt_in_valid`) | 0ae9d0b, `make grade-eco-ports-routed` |
-| clock tree: mean at most 420 ps, spread 30 ps, gates at most 200 ps ahead (SS) | 339.4 ps, 21.3 ps, 121.7 ps | 0ae9d0b, `make grade-check-clock-tree` |
-| hand-off views, plain SDC per mode and corner | built and checked; clock to output 488.2 ps at SS | 0ae9d0b, `make grade-handoff` |
-| planted faults of the own checks | 5 of 5 caught | 0ae9d0b, grade run |
+| throughput at least 600 Mpps, latency at most 15 cycles | 600.24 Mpps, 14 cycles | 7215061, grade run |
+| bench, coverage, mutants, gate-level bench | pass (mutants 29 of 30, control 20 of 20) | 7215061, grade run |
+| netlist synthesized at 833 ps equal to the frozen RTL | proved (equiv, rtl); `make grade-equiv` equivalent | 7215061, grade run |
+| setup and hold, both modes, SS/TT/FF, extracted | setup +12.4 ps, hold +10.8 ps | 7215061, grade run |
+| routing, DRC, LVS by tracing | pass; global route 0 overflow, router 0 violations, deck 0 markers | 7215061, grade run |
+| static IR drop at most 3% | VDD 2.66%, VSS 3.00% (2.996%, at `prefix_bank[0]`) | 7215061, grade run |
+| power on the workload run at 1.2 GHz | 193.51 mW | 7215061, grade run |
+| SLVT at most 25% of cells | 1.9% of 47,860 routed standard cells | 7215061, `make grade-check-cells` |
+| scan shift, floorplan and pin sides, four-state run | pass: 16 chains, 12,648 flops; 9,449 floorplan checks | 7215061, `make grade-scan-shift`, `grade-check-floorplan`, `grade-xcheck` |
+| handshake margin at the grade's budgets | pass (46.2 ps worst, `pt_in_valid`) | 7215061, `make grade-eco-ports-routed` |
+| clock tree: mean at most 420 ps, spread 30 ps, gates at most 200 ps ahead (SS) | 344.1 ps, 22.4 ps, 120.0 ps | 7215061, `make grade-check-clock-tree` |
+| hand-off views, plain SDC per mode and corner | built and checked; clock to output 489.5 ps at SS | 7215061, `make grade-handoff` |
+| planted faults of the own checks | 5 of 5 caught | 7215061, grade run |
 
 The locked limits give the planned size of 48,000 cells, and both sign-off's
 size check and the own cell check hold the synthesized netlist to 1.5 times
@@ -175,18 +164,11 @@ that (72,000).
 ## Release
 
 **Release 1.4 is commit cdbe8d6** (runs/2026-12-24_release_1_4_make_signoff.rst).
-`make signoff` on a clean clone of cdbe8d6, with an empty build folder and an
-empty HOME, took 154 minutes with nothing else on the machine and exited 0 ("every
-step passed, every revision SIGNOFF PASS or OPEN on signoff/pending
-alone"), as it did on 10abff6 in 148 minutes. `ahlen_gw` ended
-SIGNOFF PASS (30 passed, record 18 of 18, faults 7 of 7), `ahlen_gw_eco`
-SIGNOFF PASS (31 passed, record 19 of 19), `ahlen_gw_1200` SIGNOFF PASS (30
-passed, record 18 of 18, faults 5 of 5) and `ahlen_gw_hop` SIGNOFF OPEN (28
-passed, record 18 of 18) with only `frozen` and `goals` (cells_added 90)
-open, both in `signoff/pending`. Every own step passed, and all four layouts
-rebuilt byte for byte (`final.def` ce72bec2..., fbbcd498..., abc86a81...,
-7a5d3e0c...). Two earlier partial runs, on 627bce4 and baa1325, stand in
-runs/2026-12-24_release_1_4.rst.
+It carries the two RTL faults that 486eef8 and ba8d913 mend (R8-1, R8-2),
+and its layouts are not those of the Status section. `make signoff` on a
+clean clone of cdbe8d6 exited 0 in 154 minutes, with SIGNOFF PASS for the
+base, the I/O ECO and the grade and SIGNOFF OPEN for the hop limit revision
+on its pending rows alone.
 
 Release 1.3 (2a3ed07, runs/2026-12-24_release_1_3.rst) signed off the base
 and the I/O ECO with the hop limit revision open on its metal-only target.
@@ -204,8 +186,8 @@ with its checks, equivalence of the placed netlist to the RTL, and the early
 sign-off run on the placed DEF, then places the 1.2 GHz grade and checks its
 floorplan. Since 568aae2 it also runs the bank spacing proof
 (`make prove-spacing`), whose prover is SymbiYosys with Yices, both installed
-on the machine. `.ci/run` took 12.4 minutes on four threads on a clean clone
-of a69b3b0, with only PATH and an empty HOME.
+on the machine. `.ci/run` took 6 minutes on four threads on a clean clone
+of 7215061, with only PATH and an empty HOME.
 
 `make signoff` is the sign-off of all four revisions. It first checks its
 prerequisites and stops with a list of what is missing: beyond the installed
