@@ -9,9 +9,8 @@ holds 22 SRAM macros. Function and registers are in the interface
 specification (doc/interface.rst), and the floorplan, clocking and budgets in
 the design plan (doc/plan.rst).
 
-On the routed base of commit 4ed9343, which carries 506 spare cells, the
-whole sign-off run of the base ended SIGNOFF PASS (runs/2026-12-23_spares.rst).
-Figures below that name fb6946f are those of the layout before the spares.
+On the routed base of commit 7215061, which carries 528 spare cells, the
+whole sign-off run of the base ended SIGNOFF PASS (runs/2026-12-25_rtl_mends.rst).
 Measured figures name their commit and run record.
 
 Revisions
@@ -25,7 +24,7 @@ change made by a script on the routed base database, the hop limit revision
 =============================  ================================  ===========================================
 item                           base                              ECO
 =============================  ================================  ===========================================
-RTL                            frozen at 447bc85                 same RTL, netlist proved equal to it
+RTL                            447bc85, mended by ba8d913        same RTL, netlist proved equal to it
 database                       ``make route``, build/layout/     ``make eco`` on the routed base, build/eco/
 clock tree, macros, flops      as laid out                       unchanged
 other instances                as laid out                       at most 3% added, resized or moved
@@ -38,11 +37,11 @@ sign-off configuration         signoff/ahlen_gw.toml             signoff/ahlen_g
 hand-off views                 ``make handoff``, build/handoff/  ``make handoff-eco``, build/handoff-eco/
 =============================  ================================  ===========================================
 
-On the base of fb6946f the ECO moved the 513 ``pt_out`` pins 54.72 um east,
-to x 165.184 to 219.872 um, changed one cell, and routed 515 nets again. At
-its budgets sign-off reads setup +54.2 ps and hold +11.2 ps over both modes
+On the base of 7215061 the ECO moved the 513 ``pt_out`` pins 80.64 um east,
+to x 165.312 to 245.792 um, resized 11 cells, and routed 667 nets again. At
+its budgets sign-off reads setup +49.7 ps and hold +10.5 ps over both modes
 and all corners, and its netlist is proved equal to the RTL
-(runs/2026-12-23_port_buffers_scan_order.rst; the first ECO run is
+(runs/2026-12-25_rtl_mends.rst; the first ECO run is
 runs/2026-12-22_eco.rst).
 
 Hop limit revision
@@ -65,7 +64,8 @@ the frozen sources in build/hop/src/ (``make hop-src``). The script then:
   and outputs are compared by random simulation and proved by SAT where the
   signatures agree. Each changed point is traced down both cones while they
   agree, and a shared base net is replaced as a whole where that gives every
-  point that it reaches the new function. The patch's cones stop at every
+  point that it reaches the new function. Where repair cloned that net's
+  driver, each clone takes a buffer from the one patch output. The patch's cones stop at every
   net that a base net carries, which is proved the same way;
 - maps the patch onto the kinds of cell that the spare clusters hold, gives
   every gate a spare of its kind near the logic that it joins, and gives a
@@ -81,15 +81,15 @@ the frozen sources in build/hop/src/ (``make hop-src``). The script then:
 The metal-only change, with every gate on a spare cell, missed setup at SS on
 the header bits in three attempts (-535, -483 and -291 ps,
 runs/2026-12-23_hop_limit.rst), and stays as a target in ``signoff/pending``.
-The delivered revision is the all-layer change (``HOP_NEW_CELLS = 1``): its 90
-gates are new cells beside the logic that they join, legalized with every base
-cell locked, and the nine new registers are spare flops, which keep their
-spare names (``patch.rpt`` and ``registers.txt`` in the build give each
-spare's register, and runs/2026-12-24_hop_limit_signoff.rst lists them; the
-equivalence comparison pairs them by function). On the base of 4ed9343 it
-routed 189 nets again with no violation; sign-off found setup +73.9 ps and
-hold +10.7 ps (runs/2026-12-24_hop_limit_signoff.rst). ``make hop
-HOP_NEW_CELLS=0`` repeats the metal-only attempt.
+The delivered revision is the all-layer change (``HOP_NEW_CELLS = 1``): its 89
+gates and 6 buffers are new cells beside the logic that they join, legalized
+with every base cell locked, and the nine new registers are spare flops, which
+keep their spare names (``patch.rpt`` and ``registers.txt`` in the build give
+each spare's register; the equivalence comparison pairs them by function). On
+the base of 7215061 it routed 197 nets again with no violation; sign-off found
+setup +74.2 ps and hold +10.5 ps (runs/2026-12-25_rtl_mends.rst). ``make hop
+HOP_NEW_CELLS=0`` runs the metal-only attempt on the present base, which was
+not tried.
 
 The same script would make the change on the I/O revision: ``make hop`` with
 ``HOP_BASE_DIR=build/eco`` takes the I/O revision's routed database and
@@ -122,28 +122,25 @@ item                        base                                 1.2 GHz grade
 scan ports in ``func``      500 ps                               417 ps
 ``shift`` mode              10 ns                                10 ns, as the base
 macro power for IR          3.0 and 1.5 mW                       3.6 and 1.8 mW
-power at its clock          158.61 mW (std cells 20.41)          189.66 mW
-standard cells              44,623, SLVT 0.8%                    44,607, SLVT 2.7%, LVT 34.7%, RVT 62.6%
-grid                        as in Supply                         M9 at 2.98 um, M8 0.15 um in the core, 0.2 um over
-                                                                 the banks and 0.48 um over the FIFO macros, V5
-                                                                 fixed vias and six columns in the bank stacks
-static IR drop              2.65% VDD, 2.78% VSS                 2.68% VDD, 2.95% VSS
-clock-to-output, SS mean    557.3 ps                             488.2 ps
+power at its clock          161.75 mW (std cells 22.90)          193.51 mW (std cells 27.40)
+standard cells              47,503, SLVT 0.3%                    47,332, SLVT 1.9%, LVT 35.4%, RVT 62.7%
+grid                        as in Supply                         as the base
+static IR drop              2.22% VDD, 2.62% VSS                 2.66% VDD, 3.00% VSS (2.996%)
+clock-to-output, SS mean    548.3 ps                             489.5 ps
 ==========================  ===================================  ==================================================
 
-Power is sign-off's figure on the workload at 1.2 GHz (layout of 0ae9d0b),
-the base's that of release 1.3. The grade's grid differs from the base's
-(doc/plan.rst, "Power grid"), but its M9 straps and feed points follow the
-same bump array. The grade keeps little margin on VSS at the west end of the
-table row, and a chip that uses the grade must feed it from the same bump
-array. Its own grid adds to this drop.
+Power is sign-off's figure on the workload run at each clock, on the layouts
+of 7215061, and standard cells are the routed ones without the 528 spare
+cells. The grade keeps 0.03 mV of margin on VSS at the west end of the table
+row (``prefix_bank[0]``), so a chip that uses the grade must feed it from the
+same bump array, and any drop of its own grid comes on top.
 
 The I/O ECO could not be made on the grade as it stands. At the ECO's
 budgets scaled to the cycle (417 ps in, 458 ps out, 333 ps on
-``s_axis_tready``, 375 ps on ``m_axis_tready``) the routed grade keeps 27.6
-ps on ``s_axis_tvalid``, 35.0 ps on ``s_axis_tlast``, 92.8 ps on
-``pt_in_valid`` and 101.4 ps on ``m_axis_tready`` (``make
-grade-eco-ports-routed GRADE_PORT_BUDGETS=eco`` on 0ae9d0b), where the base
+``s_axis_tready``, 375 ps on ``m_axis_tready``) the routed grade misses by
+17.9 ps on ``s_axis_tvalid`` and keeps 2.6 ps on ``s_axis_tlast``, 46.2 ps
+on ``pt_in_valid`` and 59.6 ps on ``m_axis_tready`` (``make
+grade-eco-ports-routed GRADE_PORT_BUDGETS=eco`` on 7215061), where the base
 keeps 100 ps for an ECO that may not touch flops or clock gates. A grade
 meant to take the ECO would be laid out to the ECO's budgets with that
 margin, as the base is. A trial placement at those budgets kept 154.7 ps on
@@ -202,9 +199,9 @@ registers, not from the ``clk`` pin. The flow's SDC takes that reference from
 ``at_mean_arrival clk`` in the sign-off's ``/opt/signoff/sdc.tcl``, which
 names the register nearest the mean as reference pin once the tree is built.
 The hand-off SDCs have the reference pin written out (section Hand-off
-constraints below). After the clock tree of fddf28f the mean register
-arrival is 365.1 ps at SS and 234.6 ps at FF, with the port registers within
-11.1 ps and 14.1 ps of it (runs/2026-12-22_first_full_pass.rst). Every
+constraints below). On the routed base of 7215061 sign-off reads the mean
+register arrival as 403.1 ps at SS and 250.6 ps at FF, with the port
+registers within 13.3 ps and 13.8 ps of it (runs/2026-12-25_rtl_mends.rst). Every
 minimum delay is 0. Every input, ``clk`` included, is driven by
 ``BUFx2_ASAP7_75t_R`` and every output sees 3 fF, which stand for the
 neighbour's port buffer and about 13 um of wire.
@@ -239,9 +236,9 @@ more on the four handshake inputs. These inputs fan out into the ingress
 credits, the hold selects of about 600 egress flops and the clock gates at
 the port columns, and the ECO may not touch flops or clock gates. The base
 layout therefore has to leave the ECO its 100 ps on them. On the routed
-layout of fb6946f at the ECO's budgets they had 137.1 ps (``m_axis_tready``),
-136.8 ps (``s_axis_tvalid``), 192.6 ps (``s_axis_tlast``) and 185.4 ps
-(``pt_in_valid``), and every other port at least 66.7 ps (``make
+layout of 7215061 at the ECO's budgets they had 169.1 ps (``m_axis_tready``),
+175.0 ps (``s_axis_tvalid``), 177.6 ps (``s_axis_tlast``) and 170.6 ps
+(``pt_in_valid``), and every other port at least 35.6 ps (``make
 eco-ports-routed``).
 
 In ``shift`` every stream, pass-through and scan port has 5,000 ps, half the
@@ -287,8 +284,8 @@ both ends and visits the others leaf by leaf, so that few shift paths join
 flops on two clock nets, and writes build/layout/scan_chains_tree.txt, the
 list of the routed layout. The scan flops (SDFH) have only QN, so a chain
 with an odd number of flops shifts out the complement of what went in; each
-list gives every chain's length and parity. The routed netlist of fb6946f
-has 12,113 flops in chains of 757 and 758, and the shift simulation passes
+list gives every chain's length and parity. The routed netlist of 7215061
+has 12,648 flops in chains of 790 and 791, and the shift simulation passes
 through every chain in the order of the list (``make scan-shift``). A buffer
 stands between each scan port and its chain end. The ECO keeps the flops, so
 its chains are meant to stay the same.
@@ -326,16 +323,15 @@ IR drop is judged on these assumptions:
 - The requirements take 3 mW per ``fakeram_256x128`` and 1.5 mW per
   ``fakeregfile_64x64`` for the IR analysis. Sign-off adds these figures
   (signoff/ahlen_gw.limits.toml) to the power that the macros' Liberty views
-  give, so it judges 5.83 mW and 7.07 mW per macro, 138 mW for the 22 macros
-  and 159 mW in all.
+  give, so it judges about 5.9 mW and 7.05 mW per macro, 139 mW for the 22
+  macros and 162 mW in all (7215061, runs/2026-12-25_rtl_mends.rst).
 
-On the layout of fb6946f sign-off measured 2.65% on ``VDD`` (at a 64x64
-macro) and 2.78% on ``VSS`` (at ``prefix_bank[0]``), and 1.47% and 2.31% at
-the standard cells (runs/2026-12-23_port_buffers_scan_order.rst). The same
-grid on af94f46 measured 3.84% on ``VSS`` at the ``pt_in`` port buffers,
-which stood packed into the top of one channel; they now stand beside their
-registers. The first grid measured 10.93% and 11.01%
-(runs/2026-12-22_ir_drop_grid.rst). A chip that feeds the block through its own grid rather than
+On the layout of 7215061 sign-off measured 2.22% on ``VDD`` (at a 64x64
+macro) and 2.62% on ``VSS`` (at a macro clock driver by the north edge)
+(runs/2026-12-25_rtl_mends.rst). An earlier grid on af94f46 measured 3.84%
+on ``VSS`` at the ``pt_in`` port buffers, which stood packed into the top of
+one channel; they now stand beside their registers. The first grid measured
+10.93% and 11.01% (runs/2026-12-22_ir_drop_grid.rst). A chip that feeds the block through its own grid rather than
 straight from bumps must count its own drop on top.
 
 Estimates from the SRAM views
@@ -345,14 +341,14 @@ Estimates from the SRAM views
 only, so the SDC gives them twice the cells' derate. Every figure that rests
 on them is an estimate:
 
-- setup +92.2 ps and hold +11.2 ps over both modes and all corners
-  (fb6946f, runs/2026-12-23_port_buffers_scan_order.rst), as far as their
-  paths start or end at a macro
-- hold into the macros at FF, 13.6 ps worst (fddf28f,
-  runs/2026-12-22_first_full_pass.rst)
-- power, 158.62 mW on the workload, and the IR drop above, since the macros'
-  power is what their Liberty gives plus the limits' figures (fb6946f,
-  runs/2026-12-23_port_buffers_scan_order.rst)
+- setup +74.2 ps and hold +10.5 ps over both modes and all corners
+  (7215061, runs/2026-12-25_rtl_mends.rst), as far as their paths start or
+  end at a macro
+- hold into the macros at FF after the clock tree, 18.3 ps worst, at the
+  256x128 banks' control pins (7215061, build/layout/8_cts_macro_hold.rpt)
+- power, 161.75 mW on the workload run, and the IR drop above, since the
+  macros' power is what their Liberty gives plus the limits' figures
+  (7215061, runs/2026-12-25_rtl_mends.rst)
 
 The block's Liberty models read the same typical macro views at every
 corner, but their port arcs pass only port flops and buffers.
@@ -383,10 +379,10 @@ functional SDC without its driving cells. That SDC still sources the
 sign-off's ``sdc.tcl``, so it is kept in work/ and is no hand-off file. The
 check (check.rpt) reads every model with the timer and holds the ports of
 every view to the RTL's, and the GDS to the LEF.
-``make handoff`` passed on the layout of fb6946f, with a clock to output (mean
-of the first table entries) of 513.5 ps at SS, 379.9 ps at TT and 303.8 ps at
-FF. ``make handoff-eco`` passed on its ECO, with 539.5 ps, 397.2 ps and
-316.5 ps (runs/2026-12-23_port_buffers_scan_order.rst). The ECO's views carry
+``make handoff`` passed on the layout of 7215061, with a clock to output (mean
+of the first table entries) of 548.3 ps at SS, 406.0 ps at TT and 324.4 ps at
+FF. ``make handoff-eco`` passed on its ECO, with 585.4 ps, 431.1 ps and
+343.3 ps. The ECO's views carry
 the ECO's constraints (constraints/ahlen_gw_eco_func.sdc and
 constraints/ahlen_gw_eco_shift.sdc).
 
@@ -423,10 +419,10 @@ The reference pin is the clock pin of the register nearest the mean
 arrival, chosen as sign-off chooses it. Sign-off times each corner in a
 session of its own, and the register nearest the mean is a different one at
 each corner. We therefore write one file per mode and corner rather than
-one file with a reference per corner. On the routed base of fb6946f the
-register is ``prefix_bank[1].u_match.match_sid[2]$_DFF_P_`` at SS,
-``u_config.write_word[1]$_DFF_P_`` at TT and
-``u_encap.context_header0[476]$_DFF_P_`` at FF. A chip-level timer then
+one file with a reference per corner. On the routed base of 7215061 the
+register is ``u_encap.source_address[60]$_DFF_P_`` at SS,
+``u_encap.source_address[0]$_DFF_P_`` at TT and
+``u_encap.source_address[105]$_DFF_P_`` at FF. A chip-level timer then
 counts each budget from its own clock arrival at that pin, which includes
 the chip's latency to the block's ``clk`` pin. A mean arrival written as a
 number would leave that latency out.
@@ -455,7 +451,7 @@ only this (scripts/check_handoff_sdc.tcl, report sdc_MODE_CORNER.rpt):
   leaves the first stage of the reset synchronizer. ``s_axis_tuser[7:2]``
   drive nothing and are listed.
 
-On the routed layouts of fb6946f all six files of each revision passed both
+On the routed layouts of 7215061 all six files of each revision passed both
 read-backs (``make handoff`` and ``make handoff-eco``). The ECO's files carry
 its own budgets, for example 500 ps on ``s_axis_tdata``. We also ran the
 check on a damaged copy of ahlen_gw_func_ss.sdc without the three commands

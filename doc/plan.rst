@@ -518,6 +518,9 @@ Sign-off measured 2.66% on VDD and 3.84% on VSS on the layout of af94f46
 the buffers beside their registers, the layout of fb6946f drops 2.65% (VDD,
 ``u_fifo_bank6``) and 2.78% (VSS, ``prefix_bank[0]``), the standard cells
 1.47% and 2.31% (runs/2026-12-23_port_buffers_scan_order.rst).
+On the grid of trial 4 below, which the base now shares with the grade, the
+layout of 7215061 drops 2.22% (VDD, ``u_fifo_bank2``) and 2.62% (VSS)
+(runs/2026-12-25_rtl_mends.rst).
 
 Spare cells
 -----------
