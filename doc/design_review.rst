@@ -385,7 +385,8 @@ asynchronous reset assertion that DR-7 first chose.
      - The grade's layout budgets equal its specification's, and its port
        check works at those budgets with 0 ps of margin, so it repeats
        sign-off. At the I/O ECO's budgets scaled to 833 ps the routed grade
-       keeps 2.4 ps on ``s_axis_tvalid``, where the base keeps 100 ps.
+       of 7215061 misses by 17.9 ps on ``s_axis_tvalid``, where the base
+       keeps 100 ps.
      - high
      - The integration notes state that the ECO cannot be made on the grade
        as laid out. One attempt synthesized and placed the grade to the
