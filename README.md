@@ -52,6 +52,9 @@ the grade's power grid and global route settings.
   SIGNOFF PASS with 29 checks passed and wrote the grade's rows of
   `runs/signoff.csv`. Its static drop on VSS is 2.996%, 0.03 mV under the
   specification's 3%, at 193.51 mW on the workload run.
+- **Release 1.5 is commit ee49349.** `make signoff` on a clean clone of it
+  rebuilt the four layouts byte for byte and exited 0, with every record
+  check passing (section Release).
 
 Open items stand in `signoff/pending`: the hop limit revision's metal-only
 target (`ahlen_gw_hop:frozen:base_layers`, `ahlen_gw_hop:goals:cells_added`).
@@ -163,13 +166,22 @@ that (72,000).
 
 ## Release
 
-**Release 1.4 is commit cdbe8d6** (runs/2026-12-24_release_1_4_make_signoff.rst).
-It carries the two RTL faults that 486eef8 and ba8d913 mend (R8-1, R8-2),
-and its layouts are not those of the Status section. `make signoff` on a
-clean clone of cdbe8d6 exited 0 in 154 minutes, with SIGNOFF PASS for the
-base, the I/O ECO and the grade and SIGNOFF OPEN for the hop limit revision
-on its pending rows alone.
+**Release 1.5 is commit ee49349** (runs/2026-12-25_release_1_5_make_signoff.rst).
+`make signoff` on a clean clone of ee49349, with an empty build folder and an
+empty HOME, took 67 minutes with nothing else on the machine and exited 0
+("every step passed, every revision SIGNOFF PASS or OPEN on signoff/pending
+alone"). `ahlen_gw` ended SIGNOFF PASS (30 passed, record 18 of 18, faults
+7 of 7), `ahlen_gw_eco` SIGNOFF PASS (31 passed, record 19 of 19),
+`ahlen_gw_1200` SIGNOFF PASS (30 passed, record 18 of 18, faults 5 of 5) and
+`ahlen_gw_hop` SIGNOFF OPEN (28 passed, record 18 of 18) with only
+`frozen:base_layers` and `goals:cells_added` open, both in `signoff/pending`.
+Every own step passed, and all four layouts rebuilt byte for byte those of
+7215061 (`final.def` d5388829..., e12c5554..., 5f0254c8..., 09be95e3...).
+Commits after ee49349 change only documents and run records.
 
+Release 1.4 (cdbe8d6, runs/2026-12-24_release_1_4_make_signoff.rst) carries
+the two RTL faults that 486eef8 and ba8d913 mend (R8-1, R8-2), on the
+earlier layouts.
 Release 1.3 (2a3ed07, runs/2026-12-24_release_1_3.rst) signed off the base
 and the I/O ECO with the hop limit revision open on its metal-only target.
 Release 1.2 (b1db745, runs/2026-12-23_release_1_2.rst) signed off the base
@@ -206,11 +218,12 @@ and signoff/ahlen_gw_1200.toml after them (three at once ran out of memory).
 The verdict step alone is `make signoff-verdict`. Every step runs even when an earlier
 one fails, and the target fails unless every step passes and every run ends
 in SIGNOFF PASS or in SIGNOFF OPEN with only the rows of `signoff/pending`.
-The four-revision run took 154 minutes on 15 cores on a clean clone of
-cdbe8d6 (release 1.4): 47 for the builds and own checks, 52 for the base's
-and the I/O revision's runs side by side, 55 for the hop limit revision's and
-the grade's. Since 568aae2 its steps include `make prove-spacing`, and its
-prerequisite check looks for `sby` and `yices-smt2` too.
+The four-revision run took 67 minutes on 15 cores on a clean clone of
+ee49349 (release 1.5): 18 for the builds and own checks, 24 for the base's
+and the I/O revision's runs side by side, 24 for the hop limit revision's and
+the grade's. The same run took 154 minutes for release 1.4 on another day.
+Its steps include `make prove-spacing`, and its prerequisite check looks for
+`sby` and `yices-smt2` too.
 
 Other targets: `make place` (through placement repair), `make cts`, `make route`
 (to the routed database), `make gds`, `make pictures`, `make picture`,
