@@ -488,8 +488,10 @@ one packet every cycle.
 
 With ``m_axis_tready`` high, ``m_axis_tvalid`` is low only before a packet's
 first output beat is due or while its next output beat waits for input bytes.
-After ``m_axis_tready`` has been low, the egress may stay idle for one cycle
-as it resumes.
+Input beats leave the delay FIFO at one per cycle, so while packets wait
+inside, the egress may also stay idle for one cycle for each input beat by
+which a packet exceeds its output beats. After ``m_axis_tready`` has been
+low, the egress may stay idle for one cycle as it resumes.
 
 Latency
 -------

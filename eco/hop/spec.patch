@@ -37,7 +37,7 @@
     * - SRH, for n of 2 or 3
       - 8 + 16n
       - next header, header extension length 2n, routing type 4, segments
-@@ -530,7 +535,7 @@
+@@ -532,7 +537,7 @@
     * - 15
       - target code (see Tables)
     * - 16
@@ -46,7 +46,7 @@
     * - 17
       - reserved, ignored
     * - 18 to 33
-@@ -552,7 +557,7 @@
+@@ -554,7 +559,7 @@
  ``config_response`` and ``config_error``, when the opcode is neither 0x01 nor
  0x02, the target code is not in the table above, the prefix bank number is
  2 x NUM_CLASSES or more, the class number is NUM_CLASSES or more, or the
@@ -55,7 +55,7 @@
  
  Order
  ~~~~~
-@@ -562,7 +567,7 @@
+@@ -564,7 +569,7 @@
  
  - A packet behind a write sees the write, and a packet ahead of it does not.
    This holds for the VNI map and prefix banks, the class registers, the SID
@@ -64,7 +64,7 @@
  - A read returns the value after every earlier write and before every later
    one, also when the packets are back to back.
  - A class register write changes the hash of every later packet at once.
-@@ -583,7 +588,8 @@
+@@ -585,7 +590,8 @@
  
  - ``s_axis_tready`` and ``m_axis_tvalid`` are 0;
  - every packet inside the slice, whole or partial, is dropped;
