@@ -152,23 +152,48 @@ SIGNOFF_STEPS := route gds pictures check-floorplan check-cells scan-shift xchec
   grade-synth grade-route grade-gds grade-pictures grade-check-floorplan grade-check-cells grade-scan-shift \
   grade-xcheck grade-eco-ports-routed grade-check-clock-tree grade-equiv grade-handoff
 
-# Beyond the installed tools, make signoff needs two Python packages: pytest
-# for the model's planted fault, and python-sat for the patch proofs of the
-# hop limit revision.
+# PYTHON PACKAGES
+# Beyond the interpreter's own packages, make signoff needs pytest (the
+# model's planted fault) and python-sat (the hop limit patch's proofs), at the
+# versions that requirements.txt pins. They are installed from PyPI into a
+# virtual environment under build/, which also sees the interpreter's own
+# packages; make signoff puts its bin folder first on PATH, so that every step
+# and every sign-off check runs python3 from it. The environment is made again
+# when requirements.txt or the interpreter changes.
+PYENV_DIR := $(BUILD_DIR)/pyenv
+PYENV_PYTHON := $(PYENV_DIR)/bin/python3
+PYENV_READY := build/pyenv.ready
+PYTHON_PACKAGES := pytest pysat.solvers
+
+build/pyenv.sha256: FORCE
+	$(call input_stamp,requirements.txt,$(shell $(PYTHON) -c 'import sys; print(sys.executable, sys.version.split()[0])'))
+
+$(PYENV_READY): build/pyenv.sha256
+	rm -rf $(PYENV_DIR)
+	$(PYTHON) -m venv --system-site-packages $(PYENV_DIR)
+	$(PYENV_PYTHON) -m pip install --disable-pip-version-check -r requirements.txt > build/pyenv.log 2>&1 \
+	  || { tail -20 build/pyenv.log; echo "make: the Python packages of requirements.txt did not install (build/pyenv.log)"; exit 1; }
+	for module in $(PYTHON_PACKAGES); do $(PYENV_PYTHON) -c "import $$module" || exit 1; done
+	touch $@
+
+.PHONY: python-packages
+python-packages: $(PYENV_READY)
+
+# The commands that make signoff needs are installed tools; a missing one
+# stops it before the first step, with the list of what is missing.
 SIGNOFF_COMMANDS := signoff openroad sta klayout verilator sby yices-smt2 $(TOOL_COMMANDS)
-SIGNOFF_MODULES := pytest pysat
 
 .PHONY: signoff signoff-prerequisites signoff-verdict
-signoff-prerequisites:
+signoff-prerequisites: $(PYENV_READY)
 	@missing=""; \
 	for command in $(SIGNOFF_COMMANDS); do command -v $$command > /dev/null || missing="$$missing $$command"; done; \
-	for module in $(SIGNOFF_MODULES); do $(PYTHON) -c "import $$module" 2> /dev/null || missing="$$missing $$module"; done; \
+	for module in $(PYTHON_PACKAGES); do $(PYENV_PYTHON) -c "import $$module" 2> /dev/null || missing="$$missing $$module"; done; \
 	if [ -n "$$missing" ]; then \
 	  echo "make signoff: missing:$$missing (README.md, Building and testing)"; exit 1; \
 	fi
 
 signoff: signoff-prerequisites
-	@failed=""; \
+	@export PATH="$(PYENV_DIR)/bin:$$PATH"; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "== make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

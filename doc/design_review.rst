@@ -193,11 +193,13 @@ asynchronous reset assertion that DR-7 first chose.
        only the CI script installs, and the README does not say so. A new
        user's run ends SIGNOFF FAIL on ``faults``.
      - medium
-     - The README lists what ``make signoff`` needs beyond the installed
-       tools (pytest, python-sat), and ``make signoff`` checks it first and
-       stops with a plain message.
-     - ``make signoff-prerequisites`` (fails with the list of what is
-       missing under a Python without them)
+     - ``make signoff`` installs pytest and python-sat, at the versions
+       that requirements.txt pins, into a virtual environment under build/
+       and runs every step and sign-off check with it first on PATH; it
+       stops with a plain message when an installed tool is missing.
+     - ``make signoff-prerequisites`` (installs both packages where the
+       interpreter has neither; fails with the list of what is missing when
+       ``PYTHON_PACKAGES`` names a module that no package gives)
    * - R3-2
      - The hand-off SDC is a copy of the flow's SDC, which sources the
        sign-off command's helper by an absolute path and reads

@@ -53,6 +53,8 @@ HOP_NEW_CELLS ?= 1
 HOP_PATCH_DIR := $(HOP_DIR)/patch
 HOP_SPARE_KINDS := NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO21x1 OA21x2 AO22x1 AOI22x1 INVx1 BUFx2 TIELOx1 TIEHIx1
 HOP_SPARE_LIBERTY := $(foreach group,INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+# The patch tools run in the Python environment of make signoff (Makefile,
+# section Python packages), whose python-sat holds their SAT solver.
 HOP_PATCH_TOOLS := eco/hop_patch.py eco/netlist_sim.py
 HOP_OUTPUTS := $(addprefix $(HOP_DIR)/,final.odb final.def final.spef final.gds)
 HOP_HANDOFF_DIR := build/handoff-hop
@@ -72,13 +74,13 @@ $(HOP_PATCH_DIR)/base.v: $(HOP_PATCH_DIR)/base.v.sha256
 $(HOP_PATCH_DIR)/find.sha256: $(HOP_PATCH_DIR)/base.v $(HOP_NETLIST) FORCE
 	$(call input_stamp,$(HOP_PATCH_DIR)/base.v $(HOP_NETLIST) $(HOP_PATCH_TOOLS) $(SYNTH_DIR)/liberty.txt,$(HOP_NEW_CELLS))
 
-$(HOP_PATCH_DIR)/patch.json $(HOP_PATCH_DIR)/hop_patch.v &: $(HOP_PATCH_DIR)/find.sha256
-	cd eco && $(PYTHON) hop_patch.py find --base $(BUILD_DIR)/hop/patch/base.v --new $(BUILD_DIR)/hop/synth/$(TOP).v \
+$(HOP_PATCH_DIR)/patch.json $(HOP_PATCH_DIR)/hop_patch.v &: $(HOP_PATCH_DIR)/find.sha256 | $(PYENV_READY)
+	cd eco && $(PYENV_PYTHON) hop_patch.py find --base $(BUILD_DIR)/hop/patch/base.v --new $(BUILD_DIR)/hop/synth/$(TOP).v \
 	  --liberty-list $(BUILD_DIR)/synth/liberty.txt --out-dir $(BUILD_DIR)/hop/patch $(if $(filter 0,$(HOP_NEW_CELLS)),--complement)
 
-$(HOP_PATCH_DIR)/spare_cells.lib: $(HOP_PATCH_TOOLS) eco/hop.mk
+$(HOP_PATCH_DIR)/spare_cells.lib: $(HOP_PATCH_TOOLS) eco/hop.mk | $(PYENV_READY)
 	@mkdir -p $(@D)
-	$(PYTHON) eco/hop_patch.py library $(addprefix --liberty ,$(HOP_SPARE_LIBERTY)) \
+	$(PYENV_PYTHON) eco/hop_patch.py library $(addprefix --liberty ,$(HOP_SPARE_LIBERTY)) \
 	  $(foreach kind,$(HOP_SPARE_KINDS),--cell $(kind)_ASAP7_75t_L) --out $@
 
 $(HOP_PATCH_DIR)/mapped.v: $(HOP_PATCH_DIR)/hop_patch.v $(HOP_PATCH_DIR)/spare_cells.lib
@@ -87,8 +89,8 @@ $(HOP_PATCH_DIR)/mapped.v: $(HOP_PATCH_DIR)/hop_patch.v $(HOP_PATCH_DIR)/spare_c
 $(HOP_PATCH_DIR)/apply.sha256: $(HOP_PATCH_DIR)/mapped.v $(HOP_PATCH_DIR)/patch.json $(HOP_BASE_DIR)/final.def FORCE
 	$(call input_stamp,$(HOP_PATCH_DIR)/mapped.v $(HOP_PATCH_DIR)/patch.json $(HOP_BASE_DIR)/final.def $(HOP_PATCH_TOOLS),$(HOP_NEW_CELLS))
 
-$(HOP_PATCH_DIR)/edits.txt $(HOP_PATCH_DIR)/patch.rpt $(HOP_PATCH_DIR)/registers.txt &: $(HOP_PATCH_DIR)/apply.sha256
-	cd eco && $(PYTHON) hop_patch.py apply --base $(BUILD_DIR)/hop/patch/base.v --new $(BUILD_DIR)/hop/synth/$(TOP).v \
+$(HOP_PATCH_DIR)/edits.txt $(HOP_PATCH_DIR)/patch.rpt $(HOP_PATCH_DIR)/registers.txt &: $(HOP_PATCH_DIR)/apply.sha256 | $(PYENV_READY)
+	cd eco && $(PYENV_PYTHON) hop_patch.py apply --base $(BUILD_DIR)/hop/patch/base.v --new $(BUILD_DIR)/hop/synth/$(TOP).v \
 	  --def $(abspath $(HOP_BASE_DIR))/final.def --state $(BUILD_DIR)/hop/patch/patch.json --mapped $(BUILD_DIR)/hop/patch/mapped.v \
 	  --liberty-list $(BUILD_DIR)/synth/liberty.txt --edits $(BUILD_DIR)/hop/patch/edits.txt --report $(BUILD_DIR)/hop/patch/patch.rpt \
 	  --registers $(BUILD_DIR)/hop/patch/registers.txt \

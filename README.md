@@ -201,11 +201,14 @@ floorplan. Since 568aae2 it also runs the bank spacing proof
 on the machine. `.ci/run` took 6 minutes on four threads on a clean clone
 of 7215061, with only PATH and an empty HOME.
 
-`make signoff` is the sign-off of all four revisions. It first checks its
-prerequisites and stops with a list of what is missing: beyond the installed
-tools named below it needs the Python packages pytest (the model's planted
-fault) and python-sat (the hop limit patch's proofs), for example
-`python3 -m pip install pytest python-sat`. From the netlist it lays out the
+`make signoff` is the sign-off of all four revisions. It first installs the
+Python packages that it needs beyond the interpreter's own, pytest (the
+model's planted fault) and python-sat (the hop limit patch's proofs), at the
+versions that requirements.txt pins, from PyPI into a virtual environment
+under build/ (`make python-packages`, log in build/pyenv.log), and puts that
+environment first on PATH for every step and sign-off check. It then checks
+that the installed tools named below are on PATH, and stops with a list of
+what is missing. From the netlist it lays out the
 base to GDS, runs every own check (floorplan and pin sides, cells and Vt mix,
 scan shift through every chain, the four-state run, the handshake margin at
 the ECO's budgets, the routed clock tree), builds the base's hand-off views, runs the I/O ECO
@@ -262,3 +265,4 @@ and equivalence tools. Those four are named only in `tools/`, whose
 | `signoff/` | the sign-off configurations of the four revisions, the locked limits, the feed points and the pending list |
 | `runs/` | run records with their pictures |
 | `tools/` | everything that names the team's four tools |
+| `requirements.txt` | the pinned Python packages that `make signoff` installs under build/ |
