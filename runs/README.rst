@@ -338,3 +338,13 @@ the cause and what followed.
      - 0 (kit deck)
      - 53,782
      - 2026-12-25_release_1_5_make_signoff.rst
+   * - release 1.6: ``make signoff`` on a clean clone of 05c10a1 (60 minutes), Python packages installed by make
+     - 05c10a1
+     - four revisions to GDS, own checks, four sign-off runs; base, I/O ECO and grade SIGNOFF PASS, hop SIGNOFF OPEN on its two pending rows alone; record checks passed; exit 0
+     - +74.2 base, +49.7 I/O ECO, +74.2 hop, +12.4 grade (sign-off)
+     - 0
+     - +10.5 base, +10.5 I/O ECO, +10.5 hop, +10.8 grade
+     - 0
+     - 0 (kit deck)
+     - 53,782
+     - 2026-12-26_release_1_6_make_signoff.rst

@@ -52,9 +52,9 @@ the grade's power grid and global route settings.
   SIGNOFF PASS with 29 checks passed and wrote the grade's rows of
   `runs/signoff.csv`. Its static drop on VSS is 2.996%, 0.03 mV under the
   specification's 3%, at 193.51 mW on the workload run.
-- **Release 1.5 is commit ee49349.** `make signoff` on a clean clone of it
-  rebuilt the four layouts byte for byte and exited 0, with every record
-  check passing (section Release).
+- **Release 1.6 is commit 05c10a1.** `make signoff` on a clean clone of it,
+  which installs its own Python packages, rebuilt the four layouts byte for
+  byte and exited 0, with every record check passing (section Release).
 
 Open items stand in `signoff/pending`: the hop limit revision's metal-only
 target (`ahlen_gw_hop:frozen:base_layers`, `ahlen_gw_hop:goals:cells_added`).
@@ -166,9 +166,12 @@ that (72,000).
 
 ## Release
 
-**Release 1.5 is commit ee49349** (runs/2026-12-25_release_1_5_make_signoff.rst).
-`make signoff` on a clean clone of ee49349, with an empty build folder and an
-empty HOME, took 67 minutes with nothing else on the machine and exited 0
+**Release 1.6 is commit 05c10a1** (runs/2026-12-26_release_1_6_make_signoff.rst).
+Its design, constraints, flow and limits are those of release 1.5; `make
+signoff` now installs pytest and python-sat itself (section Building and
+testing). `make signoff` on a clean clone of 05c10a1, with an empty build
+folder and an empty HOME, on an interpreter without python-sat, took 60
+minutes and exited 0
 ("every step passed, every revision SIGNOFF PASS or OPEN on signoff/pending
 alone"). `ahlen_gw` ended SIGNOFF PASS (30 passed, record 18 of 18, faults
 7 of 7), `ahlen_gw_eco` SIGNOFF PASS (31 passed, record 19 of 19),
@@ -177,8 +180,11 @@ alone"). `ahlen_gw` ended SIGNOFF PASS (30 passed, record 18 of 18, faults
 `frozen:base_layers` and `goals:cells_added` open, both in `signoff/pending`.
 Every own step passed, and all four layouts rebuilt byte for byte those of
 7215061 (`final.def` d5388829..., e12c5554..., 5f0254c8..., 09be95e3...).
-Commits after ee49349 change only documents and run records.
+Commits after 05c10a1 change only documents and run records.
 
+Release 1.5 (ee49349, runs/2026-12-25_release_1_5_make_signoff.rst) has the
+same layouts and verdicts; its `make signoff` stops where the interpreter
+lacks pytest or python-sat.
 Release 1.4 (cdbe8d6, runs/2026-12-24_release_1_4_make_signoff.rst) carries
 the two RTL faults that 486eef8 and ba8d913 mend (R8-1, R8-2), on the
 earlier layouts.
@@ -221,10 +227,10 @@ and signoff/ahlen_gw_1200.toml after them (three at once ran out of memory).
 The verdict step alone is `make signoff-verdict`. Every step runs even when an earlier
 one fails, and the target fails unless every step passes and every run ends
 in SIGNOFF PASS or in SIGNOFF OPEN with only the rows of `signoff/pending`.
-The four-revision run took 67 minutes on 15 cores on a clean clone of
-ee49349 (release 1.5): 18 for the builds and own checks, 24 for the base's
-and the I/O revision's runs side by side, 24 for the hop limit revision's and
-the grade's. The same run took 154 minutes for release 1.4 on another day.
+The four-revision run took 60 minutes on 15 cores on a clean clone of
+05c10a1 (release 1.6): 14 for the Python environment, the builds and own
+checks, 21 for the base's and the I/O revision's runs side by side, 24 for
+the hop limit revision's and the grade's. The same run took 154 minutes for release 1.4 on another day.
 Its steps include `make prove-spacing`, and its prerequisite check looks for
 `sby` and `yices-smt2` too.
 
